@@ -88,8 +88,8 @@ expect {![llength $high]} "tile abstract has no shape above M5 $high"
 
 # SRAMs
 # Under each column, the two operand buffers face each other across the feeder gap, and the result
-# buffer stands outside them with its pins towards the column's middle, on the west in columns 0 and 1
-# and on the east in 2 and 3. The context banks face each other across the register port at the
+# buffer stands outside them with its pins towards the column's middle, on the west in column 1 and on
+# the east in columns 0, 2 and 3. The context banks face each other across the register port at the
 # boundary of columns 1 and 2. A mirrored SRAM has its pins on its east edge.
 set srams [dict merge [instances_of fakeregfile_128x64] [instances_of fakeram_256x64]]
 expect {[dict size $srams] == 14} "[dict size $srams] SRAMs"
@@ -144,7 +144,7 @@ for {set column 0} {$column < 4} {incr column} {
     check_sram $east_buffer R0 west $column
     expect {[[$west_buffer getBBox] xMax] < [[$east_buffer getBBox] xMin]} \
         "operand buffers of column $column face each other across [um [expr {[[$east_buffer getBBox] xMin] - [[$west_buffer getBBox] xMax]}]] um"
-    if {$column < 2} {
+    if {$column == 1} {
         check_sram $result_buffer MY east $column
         expect {[[$result_buffer getBBox] xMax] < [[$west_buffer getBBox] xMin]} "u_result_buffer_c$column west of the operand buffers"
     } else {

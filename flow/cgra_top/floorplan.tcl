@@ -124,7 +124,8 @@ place_sram "u_context_bank*1*" $bank1_x R0
 
 # The operand buffers of a column face each other across the gap under the tile spine, where the
 # feeders sit. The result buffer stands outside them, facing the column's middle over the collector,
-# on the west in columns 0 and 1 and on the east in columns 2 and 3, away from the context banks.
+# on the west in column 1, away from the context banks, and on the east in columns 0, 2 and 3. Column 0's
+# stands on the east because the die's west end lies 50 um from the nearest VSS bump column.
 # Columns 1 and 2 move their pair outward where needed to keep 4.32 um from the banks.
 set feeder_gap 12.096
 set collector_gap 8.64
@@ -140,7 +141,7 @@ for {set column 0} {$column < 4} {incr column} {
     set east_x [expr {$center + $feeder_gap / 2}]
     place_sram "u_operand_buffer_t${column}*" $west_x MY
     place_sram "u_operand_buffer_t[expr {$column + 4}]*" $east_x R0
-    if {$column < 2} {
+    if {$column == 1} {
         place_sram "u_result_buffer*${column}*" [expr {$west_x - $collector_gap - $regfile_width}] MY
     } else {
         place_sram "u_result_buffer*${column}*" [expr {$east_x + $regfile_width + $collector_gap}] R0
@@ -269,9 +270,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Band grid and die mesh
-# M1 and M2 rails and M5 straps in the band, and an M8 and M9 mesh over the whole die. The M5 straps land
-# on the SRAMs' own M4 supply bars and join the mesh by stacked single cuts, four to a crossing, whose M6
-# and M7 pads stay within the kit's width and enclosure rules. The band keeps M6 and M7 for its routes:
+# M1 and M2 rails and M5 straps every 1.35 um in the band, and an M8 and M9 mesh over the whole die. The
+# M5 straps land on the SRAMs' own M4 supply bars and join the mesh by stacked single cuts, six to a
+# crossing, whose M6 and M7 pads stay within the kit's width and enclosure rules. At every 2.7 um with
+# four cuts the band's VSS dropped 2.97%. The band keeps M6 and M7 for its routes:
 # straps there (0.288 um M6 every 2.432 um, M7 every 1.536 um) lowered the drop to 1.87% but made
 # global routing carry the band's long nets over the tiles, and setup fell to -206 ps after repair.
 # Core straps on M4 would cover rails whose stacks then cannot reach M5. The mesh straps are the widest
@@ -279,14 +281,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Space the cuts above M6 as the DRC deck needs
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 1
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply bars to the band's M5 straps

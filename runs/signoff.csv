@@ -23,16 +23,16 @@ cgra_top,bench_ops_per_cycle,32
 cgra_top,bench_out_beats_per_cycle,1
 cgra_top,bench_workload_end_ns,31442.5
 cgra_top,bench_workload_start_ns,29813.7
-cgra_top,cell_area_um2,4393.48
+cgra_top,cell_area_um2,4393.27
 cgra_top,core_area_um2,70416
 cgra_top,die_area_um2,71049.9
 cgra_top,excepted_endpoints,328
 cgra_top,exceptions,12
-cgra_top,hold_slack_ns,0.004717
+cgra_top,hold_slack_ns,0.008547
 cgra_top,max_delays_ns,11.0173
 cgra_top,period_ns,1.01725
-cgra_top,power_mw,143.176
-cgra_top,setup_slack_ns,0.039311
+cgra_top,power_mw,143.212
+cgra_top,setup_slack_ns,0.069044
 cgra_top,synth_cells,26496
 cgra_top,timed_endpoints,30806
-cgra_top,wire_length_um,289770
+cgra_top,wire_length_um,292789

@@ -48,11 +48,10 @@ from the first synthesis of the tile to bring the tile nearest its estimate of
 26,000 cells. Each context adds about 284 cells to a tile, and at 16 contexts
 the tile synthesizes to about 20,000 cells, so ``CONTEXTS`` is 16, the largest
 legal value and the nearest to the estimate that the legal range allows. As
-placed and routed in the release pass (runs 30 and 37), the tile has 22,140
-cells and the top 29,725, taps and fill left out, so the array has
-8 x 22,140 + 29,725 = 206,845 cells and 14 SRAMs against the estimate of about
-223,000. The
-context index is 4 bits wide whatever the value of ``CONTEXTS``,
+placed and routed in the release build (run 45), the tile has 22,140 cells and
+the top 29,686, taps and fill left out, so the array has
+8 x 22,140 + 29,686 = 206,806 cells and 14 SRAMs against the estimate of about
+223,000. The context index is 4 bits wide whatever the value of ``CONTEXTS``,
 and the PARAMS register reports the value that was built.
 
 Processing element
@@ -685,7 +684,10 @@ holds the 14 SRAMs in one row, the feeders, the collectors, the array control
 and the stream registers. The tallest SRAM (``fakeram_256x64``) is 42 um tall,
 and the band leaves room for the registers between the macros and the tiles.
 Under each column sit its two operand buffers and its result buffer, with their
-pins facing the feeders and collectors. The two context banks and the register
+pins facing the feeders and collectors. The result buffer stands east of the
+operand buffers in columns 0, 2 and 3 and west of them in column 1, so that no
+SRAM sits at the die's west end, far from the supply bumps, or against the
+context banks. The two context banks and the register
 port sit in the middle, under the boundary of columns 1 and 2, and each top
 port bus sits under the column that it serves. The 14 macros take about 134 um
 of the die's width.
@@ -755,9 +757,9 @@ Power grid
 The tile's grid has M1 and M2 rails, M4 straps every 6.48 um and M5 straps
 every 5.4 um over the quadrants with one pair down the spine, and its supply
 pins are on the M5 straps. In the band the top has the same M1 and M2 rails and
-M5 straps every 2.7 um that run over the SRAMs and land on their M4 supply
+M5 straps every 1.35 um that run over the SRAMs and land on their M4 supply
 bars. A mesh of 2.0 um M8 and M9 straps every 6.0 um covers the whole die. The
-band's M5 straps join the mesh by stacked single cuts, four to each crossing
+band's M5 straps join the mesh by stacked single cuts, six to each crossing
 with M8, and the tiles' M5 straps by two. Both keep the stacks' M6 and M7 pads
 within the kit's width and enclosure rules. The band's M5 straps stop just
 short of the array. M6 and M7 carry no supply straps, in the band or over the
@@ -765,13 +767,14 @@ tiles, and are left to the top's routes. The mesh is fed from the SoC's bumps
 on M9, as the integration notes describe.
 
 The static IR drop is at most 3% per rail. The drops of the two levels add, so
-the tile is allowed 1% and the top 2%. The tile's sign-off (run 36) gives
-0.36% on VDD and 0.53% on VSS.
+the tile is allowed 1% and the top 2%. In the release build's sign-off
+(run 45) the tile drops 0.36% on VDD and 0.53% on VSS, and the top 1.01% and
+1.88%, so the two levels sum to 1.37% and 2.41%.
 
 =====  ==========  ===============  ========  ===============  ==================
 layer  width (um)  pair pitch (um)  cover     sheet (ohm/sq)   role
 =====  ==========  ===============  ========  ===============  ==================
-M5     0.12        2.7              4%        10.4             lands on SRAM bars
+M5     0.12        1.35             9%        5.2              lands on SRAM bars
 M8     2.0         6.0              33%       1.2              die, west-east
 M9     2.0         6.0              33%       1.2              die, south-north
 =====  ==========  ===============  ========  ===============  ==================
@@ -789,13 +792,13 @@ the band. The SRAM views are typical-only, so these figures are estimates. The
 top's 14 mV (2% of 0.7 V) was to be split into about 2 mV from an SRAM's bars
 up to M8, 9 mV in the mesh between the bumps and the band, and 3 mV of margin.
 
-A register file has 44 M4 bars on each rail. The M5 straps put three straps of
-each rail across it, with two V4 cuts at each crossing, so 264 cuts of 11.8 ohm
-carry its current for 0.5 mV. From M5 up, each crossing with an M8 strap of its
-rail holds a stack of four single cuts on each of V5, V6 and V7, about 17
-crossings a rail over a register file, so the stacks add several mV. M6 straps
-that crossed the M5 straps, with M7 straps above them, would carry that current
-through arrays instead.
+A register file has 44 M4 bars on each rail. The M5 straps put six straps of
+each rail across it, with two V4 cuts at each crossing, so 528 cuts of 11.8 ohm
+carry its current for 0.3 mV. From M5 up, each crossing with an M8 strap of its
+rail holds a stack of six single cuts on each of V5, V6 and V7, about 34
+crossings a rail over a register file. At half that many straps with four cuts
+to a stack, the stacks added several mV. M6 straps that crossed the M5 straps,
+with M7 straps above them, would carry that current through arrays instead.
 
 All metals from M6 up have a sheet resistance of about 0.4 ohm/sq. M8 and M9
 take straps of 2.0 um, the widest that the layers allow, at the 1.0 um spacing
@@ -826,21 +829,25 @@ M6 0.288 um, M7 0.288 um across band     1.02%   1.87%   404,700 um   -369 (-206
                                                                       repair)
 M6 and M7 over the SRAM columns only     1.13%   2.25%   396,900 um   -457              35
 M5 to M8 stacks, two cuts                2.35%   3.45%   --           --                35
-M5 to M8 stacks, four cuts (this grid)   1.83%   2.95%   355,000 um   +60               35
+M5 to M8 stacks, four cuts               1.83%   2.95%   355,000 um   +60               35
 M5 to M8 stacks, six cuts                1.64%   2.78%   --           --                41
 M5 every 1.35 um, four cuts              1.35%   2.37%   --           --                41
 M5 every 1.35 um, six cuts               1.25%   2.28%   --           --                41
+M5 every 2.7 um, four cuts, SRAM moved   1.82%   2.61%   --           --                42
+M5 every 1.35 um, six cuts, SRAM moved   1.01%   1.88%   364,300 um   met               43, 45
 =======================================  ======  ======  ===========  ================  ====================
 
-The setup column is the worst path before repair, at SS. The last three rows
-were analysed for their drop only, after the release pass, and none was routed. With M6 or M7 straps
+The setup column is the worst path before repair, at SS. Rows with no wire
+length were analysed for their drop only and not routed. With M6 or M7 straps
 in the band, global routing carried the band's long nets up over the bottom
-tiles, and the band's clock arrivals spread by up to 200 ps. The grid of the
-last row routes best and leaves the top's VSS drop about 1% over its share, at
-``u_result_buffer_c0`` at the band's west end. The drop stays open: meeting it
-needs either the M7 and M6 straps with room for the band's buses, which the
-band's 45 um of height does not give beside its SRAMs, or a bump pattern with a
-VSS bump over the band's west end.
+tiles, and the band's clock arrivals spread by up to 200 ps. The stacks leave
+M6 and M7 to the routes, but with four cuts and M5 every 2.7 um they left the
+VSS drop at 2.95%, worst at ``u_result_buffer_c0`` at the band's west end, 50 um
+from the nearest VSS bump column. In the rows marked "SRAM moved", column 0's
+result buffer stands east of its operand buffers, as in columns 2 and 3, so no
+SRAM sits at the west end. That and the denser M5 straps with six-cut stacks,
+the grid built, give 1.88% on VSS in sign-off. Global routing then has no
+overflow and repairs no setup path, and the detailed router ends at 0 markers.
 
 Scan
 ====

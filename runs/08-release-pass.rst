@@ -188,8 +188,8 @@ item::
     SIGNOFF FAIL cgra_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The top's release run compares its 21 figures with the record of run 39 and
-fails only on the VSS drop. Release 1.0 therefore goes out from these
-databases with the top's drop open.
+fails only on the VSS drop. The release pass therefore ended with the top's
+drop open, which ``10-drop-closure.rst`` closes.
 
 Drop analyses after the release (run 41)
 ----------------------------------------

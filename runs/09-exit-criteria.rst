@@ -1,12 +1,11 @@
 Exit criteria
 =============
 
-The three exit criteria of the specification, each from the release pass:
-the final databases of runs 30 (tile, flow of commit ``69c7b66``) and 37 (top,
-flow of commit ``91789c4``), both built by ``make``, and checked at commit
-``fc39ecd``, whose flow inputs are those of ``91789c4``. The figures come from
-``make check-flat-timing``, ``make check-pin-report`` and the bench runs of
-the recorded sign-off run 39 of the top, whose lines equal those of run 38.
+The three exit criteria of the specification, each from the release build,
+run 45: ``make signoff`` in a checkout whose ``build/`` started empty, with the
+flow of commit ``3a7a68b`` (see ``10-drop-closure.rst``). The figures come
+from its ``make check-flat-timing`` and ``make check-pin-report`` and from the
+bench runs of its sign-off of the top.
 
 Flat timing across the hierarchy
 --------------------------------
@@ -19,23 +18,23 @@ SS and hold at FF, with 5% OCV and the locked uncertainty.
 ==========================  =========  ==================  =================
 group                       endpoints  worst setup at SS   worst hold at FF
 ==========================  =========  ==================  =================
-links                       5,852      +96.6 ps            +71.7 ps
-feed into pass              256        +550.1 ps           +50.5 ps
-feed out of pass            256        +503.9 ps           +79.1 ps
-result into pass            272        +524.5 ps           +100.7 ps
-result out of pass          292        +388.2 ps           +74.3 ps
-context into pass           156        +408.5 ps           +61.2 ps
-context out of pass         8,448      +406.0 ps           +70.8 ps
-control into pass           28         +328.1 ps           +88.4 ps
-control out of pass         288        +464.8 ps           +76.0 ps
-reset to the top row        24         +572.0 ps           +91.7 ps
+links                       5,852      +93.7 ps            +72.4 ps
+feed into pass              256        +553.3 ps           +54.8 ps
+feed out of pass            256        +506.5 ps           +79.8 ps
+result into pass            272        +525.0 ps           +100.6 ps
+result out of pass          292        +384.8 ps           +70.7 ps
+context into pass           156        +322.9 ps           +55.5 ps
+context out of pass         8,448      +408.6 ps           +71.4 ps
+control into pass           28         +276.5 ps           +91.1 ps
+control out of pass         288        +467.3 ps           +76.6 ps
+reset to the top row        24         +574.5 ps           +92.4 ps
 ==========================  =========  ==================  =================
 
 No endpoint of any group is negative. The same run gives the clock across the
 array::
 
-    flat_timing: 35744 array registers, clock arrival 362.5 to 421.1 ps, skew 58.7 ps (limit 100)
-    flat_timing: 41606 compute-clock registers, insertion delay 421.1 ps (limit 595)
+    flat_timing: 35744 array registers, clock arrival 355.7 to 414.4 ps, skew 58.7 ps (limit 100)
+    flat_timing: 41606 compute-clock registers, insertion delay 414.4 ps (limit 595)
 
 Pin report
 ----------
@@ -66,7 +65,7 @@ Each net's offset between its facing pins is zero, on one layer.
 Neighbour hop and feeder latency
 --------------------------------
 
-The bench runs of sign-off run 39 print these lines. ``+test=hop`` moves a
+The bench runs of the top's sign-off in run 45 print these lines. ``+test=hop`` moves a
 value from R of one PE to R of its neighbour in each direction, inside a tile
 and across tiles::
 

@@ -49,6 +49,11 @@ run    level      stage reached          WNS         TNS       hold      overflo
 39     top        sign-off               +39.31      0         +4.72     --         0      OPEN on the VSS drop only; recorded
 40     both       release                +39.31      0         +4.72     --         0      tile PASS; top FAIL on the VSS drop only
 41     top        drop analyses          --          --        --        --         --     denser stacks and M5; best VSS 2.28%
+42     top        drop analyses          --          --        --        --         --     column 0's result buffer east; VSS 1.98%
+43     top        routed repair          --          --        +8.55 x   0          0      SRAM moved, M5 every 1.35 um
+44     top        sign-off               +69.04      0         +8.55     --         0      PASS, recorded; VSS drop 1.88%
+45     both       make signoff, clean    +69.42      0         +5.40     0          0      both levels PASS, all checks pass
+46     both       release                +69.42      0         +5.40     --         0      both levels PASS
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair, and
@@ -57,4 +62,4 @@ run    level      stage reached          WNS         TNS       hold      overflo
 Records: run 1 and 4 in ``01-first-synthesis.rst``, run 3 in
 ``02-tile-route-8-contexts.rst``, runs 8 and 9 in ``03-top-placement.rst``, runs 10 to 12 in
 ``04-top-clock-tree.rst``, runs 13 to 16 in ``05-tile-route.rst``, runs 17 to 23 in
-``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 and on in ``08-release-pass.rst``.
+``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 to 41 in ``08-release-pass.rst``, runs 42 and on in ``10-drop-closure.rst``.

@@ -12,22 +12,19 @@ cycle with both streams busy.
 
 ![The routed array top, M2 to M7](runs/pictures/cgra_top.png)
 
-**Release 1.0 is not signed off at the top.** Release 1.0 is built by `make`
-from the flow of commit `91789c4`, and its records land in the commit tagged
-`v1.0`. The tile passes `signoff` (run 36, recorded in `runs/signoff.csv`) and
-its release run (`signoff run --release`, run 40). The top passes 28 sign-off
-checks, timing, DRC, LVS, crossings and mutants among them, and is open on one:
-the static drop of VSS is 2.968% at `u_result_buffer_c0` at the band's west
-end, against the top's 2% share (run 39, recorded), so the drops of both levels
-sum to 3.50% against 3%, and the top's release run fails on it (run 40). Six
-band grids were built and routed or analysed to find one that meets both the
-drop and the band's routing, and none did (see `doc/specification.rst`, Power
-grid, and `runs/08-release-pass.rst`). The open items stand in
-`signoff/pending` with their figures and cause. The figures below name the run
-that made them (see `runs/runs.rst`); runs 30 to 40 are the release pass. The
-sign-off runs, the project's checks, the hand-off views and the crossing bench
-ran as their own targets on the databases that `make` built in one checkout;
-`make signoff` from an empty `build/` was not run for this release. The RTL is
+**Release 1.0 is signed off at both levels.** Run 45 built it with
+`make signoff` in a checkout whose `build/` started empty, from the flow of
+commit `3a7a68b`: both levels give SIGNOFF PASS, and every project check, the
+floorplan checks, the hand-off views and the crossing bench pass. The build
+began at commit `5324bb9`, whose tile flow is the same, and went on at
+`3a7a68b` in the same checkout, where `make` kept the tile's stages by their
+content stamps and rebuilt the top from its floorplan. The release
+runs of both levels (`signoff run --release`, run 46) pass against the record
+in `runs/signoff.csv`. Release 1.0 is tagged `v1.0` on the commit that lands
+these records. `signoff/pending` is empty, and no target is open. The top's
+VSS drop leaves 0.12% of its 2% share and rests on typical-only SRAM views,
+so it is an estimate (see `doc/integration.rst`). The figures below name the run that
+made them (see `runs/runs.rst` and `runs/10-drop-closure.rst`). The RTL is
 frozen at commit `d77ed11` (see the specification).
 
 ## Targets and results
@@ -38,29 +35,29 @@ the final databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 1017.25 ps at SS | setup +4.4 ps, hold +1.9 ps (sign-off, every mode and corner) | 36 |
-| compute clock, top | 1017.25 ps at SS | setup +39.3 ps, hold +4.7 ps (sign-off, every mode and corner) | 39 |
-| tile-to-tile and feedthrough paths | met at SS and FF | setup +96.6 ps, hold +50.5 ps worst, flat, no endpoint negative in any group | 37, `make check-flat-timing` |
-| configuration clock | 5 ns, asynchronous | crossings pass at the top, with the register port's synchronisers and qualified words | 39 |
-| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 37, `make check-flat-timing` |
-| insertion delay | at most 595 ps | 421.1 ps at SS, flat | 37, `make check-flat-timing` |
-| tile-pin arrival spread | within 10 ps | 4.6 ps at SS on extracted wires, after the repair stage's branch sizing | 37 |
-| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 30, `make check-port-skew` |
-| tile outline | square, 54% starting utilization | 75.6 um square, 5,715.36 um2 | 36 |
-| top outline | at most 71,050 um2 | 334.368 x 212.49 um, 71,049.8 um2 | 39 |
-| channels between tiles | at most 8 um | 7.776 um across, 6.48 um up | 37 |
-| facing pins | zero offset | 1,816 inter-tile nets, all at zero offset on one layer | 37, `make check-pin-report` |
-| layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as routed; `signoff` routing passes at both levels | 36, 39 |
-| SLVT share | at most 25% at each level | tile 0%, top 0.02% | `make check-vt-share` |
-| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.41% | `make check-hold-share` |
-| static IR drop | 3% in all (1% tile, 2% top) | tile VDD 0.36%, VSS 0.53%; top VDD 1.565%, VSS 2.968% (open); sum 3.50% on VSS (open) | 36, 39, `make check-ir-sum` |
-| throughput | 32 operations a cycle, both streams busy | 32.0 operations, 1.0 input and 1.0 output beats a cycle | bench `+test=workload` |
-| neighbour hop | next cycle, across tiles too | 1 cycle on all eight hops tried | bench `+test=hop`, 39 |
-| feeder latency | equal in both rows, at most 6 | 4 cycles in both rows | bench `+test=feed_latency`, 39 |
-| size | estimate about 223,000 cells and 14 SRAMs | tile 22,140 cells as placed, top 29,725, in all 8 x 22,140 + 29,725 = 206,845 cells (taps and fill left out) and 14 SRAMs, at `CONTEXTS` = 16, its largest legal value | 30, 37 |
+| compute clock, tile | 1017.25 ps at SS | setup +4.4 ps, hold +1.9 ps (sign-off, every mode and corner) | 45 |
+| compute clock, top | 1017.25 ps at SS | setup +69.4 ps, hold +5.4 ps (sign-off, every mode and corner) | 45 |
+| tile-to-tile and feedthrough paths | met at SS and FF | setup +93.7 ps, hold +54.8 ps worst, flat, no endpoint negative in any group | 45, `make check-flat-timing` |
+| configuration clock | 5 ns, asynchronous | crossings pass at the top, with the register port's synchronisers and qualified words | 45 |
+| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 45, `make check-flat-timing` |
+| insertion delay | at most 595 ps | 414.4 ps at SS, flat | 45, `make check-flat-timing` |
+| tile-pin arrival spread | within 10 ps | 4.1 ps at SS on extracted wires, after the repair stage's branch sizing | 45 |
+| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 45, `make check-port-skew` |
+| tile outline | square, 54% starting utilization | 75.6 um square, 5,715.36 um2 | 45 |
+| top outline | at most 71,050 um2 | 334.368 x 212.49 um, 71,049.9 um2 | 45 |
+| channels between tiles | at most 8 um | 7.776 um across, 6.48 um up | 45 |
+| facing pins | zero offset | 1,816 inter-tile nets, all at zero offset on one layer | 45, `make check-pin-report` |
+| layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as routed; `signoff` routing passes at both levels | 45 |
+| SLVT share | at most 25% at each level | tile 0%, top 0.02% | 45, `make check-vt-share` |
+| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.34% | 45, `make check-hold-share` |
+| static IR drop | 3% in all (1% tile, 2% top) | tile VDD 0.36%, VSS 0.53%; top VDD 1.01%, VSS 1.88%; sum 1.37% on VDD, 2.41% on VSS | 45, `make check-ir-sum` |
+| throughput | 32 operations a cycle, both streams busy | 32.0 operations, 1.0 input and 1.0 output beats a cycle | bench `+test=workload`, 45 |
+| neighbour hop | next cycle, across tiles too | 1 cycle on all eight hops tried | bench `+test=hop`, 45 |
+| feeder latency | equal in both rows, at most 6 | 4 cycles in both rows | bench `+test=feed_latency`, 45 |
+| size | estimate about 223,000 cells and 14 SRAMs | tile 22,140 cells as placed, top 29,686, in all 8 x 22,140 + 29,686 = 206,806 cells (taps and fill left out) and 14 SRAMs, at `CONTEXTS` = 16, its largest legal value | 45 |
 
 The bench passes all its runs on the RTL, covers every line and branch, and
-catches every drawn mutant at both levels (30 of 30 and 20 of 20 at the tile in run 36 and at the top in run 39). A wrapper bench (`make bench-crossing`) checks that the
+catches every drawn mutant at both levels (30 of 30 and 20 of 20 at the tile and at the top in run 45). A wrapper bench (`make bench-crossing`) checks that the
 register port's request words and acknowledge data hold while their handshake
 is up, and the scan shift simulation asserts the rule for changing `scan_en`
 around a capture pulse.

@@ -52,7 +52,7 @@ $(BUILD)/cgra_top/3_place.odb: $(BUILD)/cgra_top/2_floorplan.odb $(BUILD)/cgra_t
 # Clock tree
 # The generic stage reads no macro view, so the top's own script builds the tile trunk and the register
 # trees, hangs the SRAMs on an earlier branch, and repairs setup and hold against the built tree.
-$(BUILD)/cgra_top/4_cts.inputs: $(BUILD)/cgra_top/3_place.odb $(cgra_top_INPUTS) flow/cgra_top/cts.tcl flow/cgra_top/clock.tcl flow/cgra_top/scan_enable.tcl flow/lib/report.tcl FORCE
+$(BUILD)/cgra_top/4_cts.inputs: $(BUILD)/cgra_top/3_place.odb $(cgra_top_INPUTS) flow/cgra_top/cts.tcl flow/cgra_top/clock.tcl flow/cgra_top/clock_report.tcl flow/cgra_top/clock_balance.tcl flow/cgra_top/scan_enable.tcl flow/lib/report.tcl FORCE
 	$(stamp)
 
 $(BUILD)/cgra_top/4_cts.odb: $(BUILD)/cgra_top/4_cts.inputs

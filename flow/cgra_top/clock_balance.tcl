@@ -61,7 +61,9 @@ foreach side {west east} x [list $west_x $east_x] {
     assign_ndr -ndr clock_double -net [$net getName]
 }
 set sram_buffers {}
-foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
+# Walk the SRAMs by name, so that every run builds their branches with the same pin order.
+foreach name [lsort -unique [lmap iterm $sram_pins {[$iterm getInst] getName}]] {
+    set inst [$block findInst $name]
     set box [$inst getBBox]
     set west [expr {[$inst getOrient] ne "MY"}]
     set pin_x [expr {($west ? [$box xMin] : [$box xMax]) / double($dbu)}]

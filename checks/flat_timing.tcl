@@ -2,32 +2,16 @@
 
 # Check the inputs
 # CORNER is SS (setup, skew and insertion delay) or FF (hold). One corner is loaded per session.
+source checks/timing_inputs.tcl
 set corner $::env(CORNER)
 set tile_netlist $::env(TILE_NETLIST)
 set tile_spef $::env(TILE_SPEF)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
-set missing {}
-foreach file [list $tile_netlist $tile_spef $top_netlist $top_spef] {
-    if {![file exists $file]} {
-        lappend missing $file
-    }
-}
-if {[llength $missing]} {
-    puts "FAIL flat_timing: $corner cannot run, missing [join $missing {, }]"
-    exit 1
-}
+require_files flat_timing $corner [list $tile_netlist $tile_spef $top_netlist $top_spef]
 
 # Read the cells' Liberty before the SRAMs', whose units are ns
-if {![info exists ::env(PLATFORM_DIR)]} {
-    set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7
-}
-set vt_list {LVT RVT SLVT}
-source flow/lib/platform.tcl
-puts "flat_timing: reading Liberty at $corner"
-foreach file [liberty_files $corner] {
-    read_liberty $file
-}
+read_cell_liberty flat_timing $corner
 foreach file {fakeregfile_128x64 fakeram_256x64} {
     read_liberty $platform_dir/lib/NLDM/$file.lib
 }

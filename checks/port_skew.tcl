@@ -2,6 +2,7 @@
 
 # Check the inputs
 # CORNER is SS or FF. One corner is loaded per session.
+source checks/timing_inputs.tcl
 set corner $::env(CORNER)
 set netlist $::env(TILE_NETLIST)
 set spef $::env(TILE_SPEF)
@@ -10,32 +11,14 @@ if {[info exists ::env(LIMIT)] && $::env(LIMIT) ne ""} {
     set limit $::env(LIMIT)
 }
 if {![string is double -strict $limit]} {
-    puts "FAIL port_skew: $corner cannot run, LIMIT '$limit' is not a number"
-    exit 1
+    cannot_run port_skew $corner "LIMIT '$limit' is not a number"
 }
-set missing {}
-foreach file [list $netlist $spef] {
-    if {![file exists $file]} {
-        lappend missing $file
-    }
-}
-if {[llength $missing]} {
-    puts "FAIL port_skew: $corner cannot run, missing [join $missing {, }]"
-    exit 1
-}
+require_files port_skew $corner [list $netlist $spef]
 
 # Read the corner's Liberty
 # The kit's files give timing groups on output pins, which STA warns about once per cell.
-if {![info exists ::env(PLATFORM_DIR)]} {
-    set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7
-}
-set vt_list {LVT RVT SLVT}
-source flow/lib/platform.tcl
 suppress_msg 1212
-puts "port_skew: reading Liberty at $corner"
-foreach file [liberty_files $corner] {
-    read_liberty $file
-}
+read_cell_liberty port_skew $corner
 
 # Read the tile with its parasitics and constraints
 puts "port_skew: reading $netlist"

@@ -786,11 +786,14 @@ Strap sizes
 
 The band's SRAMs set the grid. Sign-off takes each SRAM's Liberty power at the
 workload's activity and adds the 2.5 mW that the limits assign to it, so a
-register file draws 8.0 mW (11.4 mA) and a context bank 5.3 mW. With the band's
-logic the top draws 125 mW, or 179 mA on each rail at 0.7 V, nearly all of it in
-the band. The SRAM views are typical-only, so these figures are estimates. The
-top's 14 mV (2% of 0.7 V) was to be split into about 2 mV from an SRAM's bars
-up to M8, 9 mV in the mesh between the bumps and the band, and 3 mV of margin.
+register file draws 8.0 mW (11.4 mA) and a context bank 5.3 mW. The top's grid
+also carries the eight tiles, which sign-off counts at the tile's own 2.28 mW
+each. In the release build's sign-off (run 45) the top draws 143.2 mW in all, or
+205 mA on each rail at 0.7 V. The tiles draw 18.2 mW of it, and the top's own
+cells and SRAMs, nearly all in the band, draw 125 mW. The SRAM views are
+typical-only, so these figures are estimates. The top's 14 mV (2% of 0.7 V) was
+to be split into about 2 mV from an SRAM's bars up to M8, 9 mV in the mesh
+between the bumps and the band, and 3 mV of margin.
 
 A register file has 44 M4 bars on each rail. The M5 straps put six straps of
 each rail across it, with two V4 cuts at each crossing, so 528 cuts of 11.8 ohm
@@ -804,13 +807,15 @@ All metals from M6 up have a sheet resistance of about 0.4 ohm/sq. M8 and M9
 take straps of 2.0 um, the widest that the layers allow, at the 1.0 um spacing
 that wide straps need, so each rail covers a third of each layer. The VSS
 bumps lie along the band's north edge, 50 um apart, and each feeds the band
-beneath it, 179 mA x 50 / 334 = 27 mA, drawn evenly over the L = 40 um from the
-lowest feed point under the bump down to the SRAMs' south ends. The far end
+beneath it, 205 mA x 50 / 334 = 31 mA, drawn evenly over the L = 40 um from the
+lowest feed point under the bump down to the SRAMs' south ends. This counts the
+tiles' 26 mA as if the band drew it, so the estimate is pessimistic. The far end
 then lies I R L / (2 W) below the bump, where W is the bump pitch and R the
-rail's sheet resistance down the band. M9 alone gives 1.2 ohm/sq and 13 mV. At
-the west end no VSS bump column lies at x = 0, and the bump at x = 50 um feeds
-half as much again. M7 straps in parallel with M9 would lower that part to
-8 mV, and M6 straps would spread each bump's current sideways.
+rail's sheet resistance down the band. M9 alone gives 1.2 ohm/sq and 15 mV,
+more than the top's whole share. At the west end no VSS bump column lies at
+x = 0, and the bump at x = 50 um feeds half as much again. M7 straps in
+parallel with M9 would lower that part to 9 mV, and M6 straps would spread each
+bump's current sideways.
 
 Those straps cost the band's routes. The band's long buses run west to east
 across the SRAM columns, where only M6 is free above the SRAMs' own layers, and
@@ -848,6 +853,13 @@ result buffer stands east of its operand buffers, as in columns 2 and 3, so no
 SRAM sits at the west end. That and the denser M5 straps with six-cut stacks,
 the grid built, give 1.88% on VSS in sign-off. Global routing then has no
 overflow and repairs no setup path, and the detailed router ends at 0 markers.
+
+Sign-off already counts the tiles, so the 143.2 mW raises the estimate above
+but leaves the measured margin as it was. The grid built drops 7.1 mV on VDD
+and 13.2 mV on VSS in run 45, which leaves 6.9 mV and 0.8 mV of the top's
+14 mV. Run 43, which counted the tiles at no power, found 1.87% on VSS, and
+run 44 found 1.88% with them on the same database. These drops rest on the
+same SRAM views and are estimates too.
 
 Scan
 ====

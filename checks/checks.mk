@@ -7,17 +7,22 @@ PYTHON ?= python3
 
 # Latest database of a level from the given first stage on
 # The flow may rewrite it while a check runs, so every check reads a copy in the checks folder.
+# TOP_LEVEL names the top's build folder: cgra_top for release 1.0, cgra_top_eco for release 1.1.
+TOP_LEVEL ?= cgra_top
 latest_db = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[$(2)-6]_*.odb)))
 TILE_DB = $(call latest_db,cgra_tile,2)
-TOP_DB = $(call latest_db,cgra_top,2)
+TOP_DB = $(call latest_db,$(TOP_LEVEL),2)
 TILE_SCAN_DB = $(call latest_db,cgra_tile,3)
-TOP_PLACED_DB = $(call latest_db,cgra_top,3)
+TOP_PLACED_DB = $(call latest_db,$(TOP_LEVEL),3)
 
 # Final netlists and parasitics, as flow/lib/final.tcl writes them
 TILE_NETLIST ?= $(BUILD)/cgra_tile/6_final.v
 TILE_SPEF ?= $(BUILD)/cgra_tile/6_final.spef
-TOP_NETLIST ?= $(BUILD)/cgra_top/6_final.v
-TOP_SPEF ?= $(BUILD)/cgra_top/6_final.spef
+TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/6_final.v
+TOP_SPEF ?= $(BUILD)/$(TOP_LEVEL)/6_final.spef
+
+# RTL of the four-state simulation, the patched copy for release 1.1
+TOP_RTL_FILES = $(if $(filter cgra_top_eco,$(TOP_LEVEL)),$(wildcard $(BUILD)/cgra_top_eco/source/rtl/*.v))
 
 # Copy a database into the checks folder, or fail when the level has none
 # $(1) level, $(2) database, $(3) copy
@@ -71,7 +76,7 @@ check-hold-share:
 
 # Four-state simulation of the top's RTL after both resets
 check-four-state:
-	OUT=$(CHECKS_DIR)/four_state bash checks/four_state/run.sh
+	$(if $(TOP_RTL_FILES),RTL_FILES="$(TOP_RTL_FILES)") OUT=$(CHECKS_DIR)/four_state bash checks/four_state/run.sh
 
 # Scan shift through the tile's chains and the top's own chains
 # The top's netlist holds the tiles as black boxes, so its tile chains pass nothing there.
@@ -117,25 +122,33 @@ $(PORT_SKEW_CORNERS): check-port-skew-%:
 
 # Sum of both levels' static drops
 check-ir-sum:
-	$(call run_check,ir_sum,$(PYTHON) checks/ir_sum.py --tile $(BUILD)/signoff/cgra_tile/report.json --top $(BUILD)/signoff/cgra_top/report.json)
+	$(call run_check,ir_sum,$(PYTHON) checks/ir_sum.py --tile $(BUILD)/signoff/cgra_tile/report.json --top $(BUILD)/signoff/$(TOP_LEVEL)/report.json)
 
-# Sign-off of every level, then the project's own checks, the floorplan checks and the hand-off views
+# Sign-off of every level and of the ECO, then the project's own checks on release 1.1, the floorplan
+# checks and the hand-off views
 # Each step runs on its own line, whatever the one before gave, and the target fails at the end if
 # any step failed. SIGNOFF OPEN exits 0.
-signoff: cgra_tile cgra_top
+SIGNOFF_PARTS := cgra_tile cgra_top cgra_top_eco checks floorplan handoff crossing
+signoff: cgra_tile cgra_top cgra_top_eco
 	@mkdir -p $(CHECKS_DIR)
 	signoff run signoff/cgra_tile.toml --out $(BUILD)/signoff/cgra_tile; echo $$? > $(CHECKS_DIR)/signoff_cgra_tile.status
 	signoff run signoff/cgra_top.toml --out $(BUILD)/signoff/cgra_top; echo $$? > $(CHECKS_DIR)/signoff_cgra_top.status
-	$(MAKE) --no-print-directory checks; echo $$? > $(CHECKS_DIR)/signoff_checks.status
-	$(MAKE) --no-print-directory $(BUILD)/cgra_tile/check_floorplan.log $(BUILD)/cgra_top/check_floorplan.log; echo $$? > $(CHECKS_DIR)/signoff_floorplan.status
+	signoff run signoff/cgra_top_eco.toml --out $(BUILD)/signoff/cgra_top_eco; echo $$? > $(CHECKS_DIR)/signoff_cgra_top_eco.status
+	$(MAKE) --no-print-directory checks TOP_LEVEL=cgra_top_eco; echo $$? > $(CHECKS_DIR)/signoff_checks.status
+	$(MAKE) --no-print-directory $(BUILD)/cgra_tile/check_floorplan.log $(BUILD)/cgra_top/check_floorplan.log \
+	    $(BUILD)/cgra_top_eco/check_floorplan.log; echo $$? > $(CHECKS_DIR)/signoff_floorplan.status
 	$(MAKE) --no-print-directory handoff; echo $$? > $(CHECKS_DIR)/signoff_handoff.status
 	$(MAKE) --no-print-directory bench-crossing; echo $$? > $(CHECKS_DIR)/signoff_crossing.status
 	@failed=""; \
-	for part in cgra_tile cgra_top checks floorplan handoff crossing; do \
+	for part in $(SIGNOFF_PARTS); do \
 	    [ "$$(cat $(CHECKS_DIR)/signoff_$$part.status)" = 0 ] || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: both levels, the project's checks, the floorplans, the hand-off views and the crossing bench"
+	echo "PASS signoff: both levels, the ECO, the project's checks on release 1.1, the floorplans, the hand-off views and the crossing bench"
+
+# Floorplan and scan check of release 1.1, on the ECO's final database against the top's settings
+$(BUILD)/cgra_top_eco/check_floorplan.log: $(BUILD)/cgra_top_eco/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_top/check_floorplan.tcl FORCE
+	SETUP=flow/cgra_top/setup.tcl BUILD_DIR=$(BUILD)/cgra_top PLACED_DB=$< $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0
 
 # Failing runs on altered copies of each input
 # Each target passes only when its check fails on the altered input.

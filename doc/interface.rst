@@ -201,8 +201,9 @@ FEED_t             31      ENABLE            RW      0        feeder takes part 
 
 Bits that are not listed read 0. A START that is acted on clears STATUS.done,
 as does a write of 1 to it. When the array sets done, window_error or
-lane_conflict in the same cycle as a write of 1 clears it, or as a START
-clears done, the bit is set, so no event is lost. command_error and odd_write
+lane_conflict in the same cycle as a write of 1 clears it, the bit is set, so
+no event is lost. A done that meets a START belongs to the previous kernel,
+and the rules on STATUS.done below say what becomes of it in each release. command_error and odd_write
 are set only by register-port accesses, one at a time, so their set and clear
 never meet. A read of STATUS returns the bits as they stand in the cycle in
 which the register map performs the read. A bit that the array sets at the end
@@ -573,18 +574,25 @@ never meets a prime, a run slot or a drain. START and STOP always come in two
 accesses, many cycles apart, so a STOP never reaches the array in the prime
 cycle.
 
-STATUS.done belongs to the last kernel started, with one exception. When a
-START comes before the previous kernel's words have all left, STATUS.done is
-normally set once the new kernel is done, and not for the previous one. The
-previous kernel sets done at the third edge after its last beat is taken, or a
-few cycles after STATUS.running falls when no word of it is left. If that edge
-is the edge at which the register map performs the START or one of the three
-after it, done is set for the previous kernel after the START has cleared it,
-and it reads 1 while the new kernel runs. This is because the set wins over
-the START's clear in ``cgra_register_map``, and ``cgra_array_control`` drops
-the previous kernel's pending done only at the new kernel's ``kernel_start``,
-two cycles after the START is performed. If you follow kernels by STATUS.done,
-wait for done of one kernel before you write the next START.
+STATUS.done belongs to the last kernel started. Once the register map performs
+a START, done reads 0 until the kernel that the START began is done. When a
+START comes before the previous kernel's words have all left, the previous
+kernel's done is dropped, so done is set once, for the new kernel. The previous
+kernel would set done at the third edge after its last beat is taken, or a few
+cycles after STATUS.running falls when no word of it is left. A done of the
+previous kernel that falls before the edge at which the register map performs
+the START is cleared by the START, and one that falls at that edge or later is
+never set. This is the rule of release 1.1.
+
+Release 1.0 has one exception to it. If the previous kernel's done falls at
+the edge at which the register map performs the START or at one of the three
+edges after it, done is set for the previous kernel after the START has
+cleared it, and it reads 1 while the new kernel runs. In release 1.0 the set
+wins over the START's clear in ``cgra_register_map``, and
+``cgra_array_control`` drops the previous kernel's pending done only at the new
+kernel's ``kernel_start``, two cycles after the START is performed. If you
+follow kernels by STATUS.done on release 1.0, wait for done of one kernel
+before you write the next START.
 
 After STOP, the products of the last two slots reach R in the drain cycles
 and leave with their lane bits, and the next kernel's prime clears the

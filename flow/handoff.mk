@@ -9,6 +9,11 @@ HANDOFF_DIR ?= $(HANDOFF_FROM)/handoff
 HANDOFF_LEVELS := cgra_tile cgra_top
 HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
+# Build folder of each level's final database
+# The top is handed off as release 1.1, the ECO on release 1.0's routed top.
+cgra_tile_FOLDER := cgra_tile
+cgra_top_FOLDER ?= cgra_top_eco
+
 # Layers of each level's abstract, and the hardened blocks inside it
 cgra_tile_OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5
 cgra_tile_SUPPLY_LAYERS := M5
@@ -28,20 +33,20 @@ handoff: $(HANDOFF_DIR)/manifest.txt $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF
 # Rules of one level
 # $(1) level
 define handoff_level
-$(1)_STAGE_FILES := $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).odb
+$(1)_STAGE_FILES := $(HANDOFF_FROM)/$$($(1)_FOLDER)/$(HANDOFF_STAGE).odb
 $(1)_BLOCK_FILES := $$(foreach block,$$($(1)_BLOCKS),$$(call handoff_files,$$(block)))
 $(1)_BLOCK_LIBERTY := $$(foreach block,$$($(1)_BLOCKS),$$(foreach corner,SS TT FF,$(HANDOFF_DIR)/$$(block)/$$(block)_$$(corner).lib))
-$(1)_ENV = SETUP=flow/$(1)/setup.tcl THREADS=$$(THREADS) DB=$(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).odb \
+$(1)_ENV = SETUP=flow/$(1)/setup.tcl THREADS=$$(THREADS) DB=$(HANDOFF_FROM)/$$($(1)_FOLDER)/$(HANDOFF_STAGE).odb \
     BLOCK_LIBERTY="$$(foreach block,$$($(1)_BLOCKS),$(HANDOFF_DIR)/$$(block)/$$(block)_CORNER.lib)"
 
 # Copy the layout and the parasitics
 $(HANDOFF_DIR)/$(1)/$(1).gds: $$($(1)_STAGE_FILES)
 	@mkdir -p $$(@D)
-	cp $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).gds $$@.new && mv $$@.new $$@
+	cp $(HANDOFF_FROM)/$$($(1)_FOLDER)/$(HANDOFF_STAGE).gds $$@.new && mv $$@.new $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).spef: $$($(1)_STAGE_FILES)
 	@mkdir -p $$(@D)
-	cp $(HANDOFF_FROM)/$(1)/$(HANDOFF_STAGE).spef $$@.new && mv $$@.new $$@
+	cp $(HANDOFF_FROM)/$$($(1)_FOLDER)/$(HANDOFF_STAGE).spef $$@.new && mv $$@.new $$@
 
 # Write the abstract and both netlists
 $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_supply.v &: $$($(1)_STAGE_FILES) flow/handoff/layout.tcl flow/$(1)/setup.tcl
@@ -90,7 +95,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # List every file with its stage and the commit of its sources
 $(HANDOFF_DIR)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) flow/handoff/manifest.tcl
-	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_STAGE) $(HANDOFF_LEVELS) > $@.new && mv $@.new $@
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_STAGE) $(foreach level,$(HANDOFF_LEVELS),$(level)=$($(level)_FOLDER)) > $@.new && mv $@.new $@
 
 # Fail the read-back on altered copies of the tile's views
 # Each copy must fail: one with its slow Liberty cut in half, one with a port that the block lacks in
@@ -120,6 +125,6 @@ handoff-readback-one:
 
 # Port table of the integration notes, from the top's final database and its budgets
 port-table: $(HANDOFF_DIR)/cgra_top/cgra_top.func.sdc $(HANDOFF_DIR)/cgra_top/cgra_top.shift.sdc
-	SETUP=flow/cgra_top/setup.tcl THREADS=$(THREADS) DB=$(HANDOFF_FROM)/cgra_top/$(HANDOFF_STAGE).odb \
+	SETUP=flow/cgra_top/setup.tcl THREADS=$(THREADS) DB=$(HANDOFF_FROM)/$(cgra_top_FOLDER)/$(HANDOFF_STAGE).odb \
 	    BUDGETS="$(HANDOFF_DIR)/work/cgra_top.func.budgets $(HANDOFF_DIR)/work/cgra_top.shift.budgets" DOCUMENT=doc/integration.rst \
 	    $(HANDOFF_OPENROAD) flow/handoff/port_table.tcl

@@ -19,19 +19,24 @@ proc blob_hash {blob} {
 # Return the tracked sources that made a level's database, from its stage stamps
 # A stamp counts when its stage's output exists and is not older than the stamp, and the stages run up
 # to the final one. Built files in a stamp are the earlier stages, whose own stamps are read too.
-proc level_sources {level} {
+# An ECO's folder also has the stamps of its patched sources and its patch, which count as they are.
+proc level_sources {folder} {
     global build_dir stage
     set tracked [split [exec git ls-files] \n]
     set last [lindex [split $stage _] 0]
     set sources {}
     set stale {}
-    foreach stamp [lsort [glob -nocomplain $build_dir/$level/\[0-9\]_*.inputs]] {
+    set stamps [lsort [glob -nocomplain $build_dir/$folder/\[0-9\]_*.inputs]]
+    lappend stamps {*}[glob -nocomplain $build_dir/$folder/source.inputs $build_dir/$folder/patch.inputs]
+    foreach stamp $stamps {
         set name [file rootname [file tail $stamp]]
-        if {[lindex [split $name _] 0] > $last} continue
-        set outputs [glob -nocomplain $build_dir/$level/$name.odb $build_dir/$level/$name.v]
-        if {![llength $outputs]} continue
-        if {[file mtime [lindex $outputs 0]] < [file mtime $stamp]} {
-            lappend stale $name
+        if {[string is integer [lindex [split $name _] 0]]} {
+            if {[lindex [split $name _] 0] > $last} continue
+            set outputs [glob -nocomplain $build_dir/$folder/$name.odb $build_dir/$folder/$name.v]
+            if {![llength $outputs]} continue
+            if {[file mtime [lindex $outputs 0]] < [file mtime $stamp]} {
+                lappend stale $name
+            }
         }
         set input [open $stamp]
         foreach line [split [string trim [read $input]] \n] {
@@ -78,8 +83,15 @@ puts "# sources   the commit whose RTL, constraints and flow scripts made that d
 puts "#           stamps record them, or 'none' when no commit holds exactly those files"
 puts "# written   'copied' for a file of the flow's final stage, else the commit of the checkout that"
 puts "#           wrote it from the database, with a plus where the flow or constraints had changes"
+# Each level may be given as LEVEL=FOLDER, the build folder of its final database
+set folders {}
+foreach entry $levels {
+    lassign [split $entry =] level folder
+    dict set folders $level [expr {$folder eq "" ? $level : $folder}]
+}
+set levels [dict keys $folders]
 foreach level $levels {
-    lassign [level_sources $level] sources stale
+    lassign [level_sources [dict get $folders $level]] sources stale
     set commit [matching_commit $sources]
     if {$commit eq ""} {
         set commit none
@@ -91,7 +103,7 @@ foreach level $levels {
         }
     }
     puts "#"
-    puts "# $level: $stage from [dict size $sources] tracked sources, commit $commit"
+    puts "# $level: $stage of [dict get $folders $level] from [dict size $sources] tracked sources, commit $commit"
     if {[llength $differing]} {
         puts "#   the checkout differs from them in [join $differing {, }]"
     }

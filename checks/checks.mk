@@ -126,22 +126,45 @@ check-ir-sum:
 
 # Sign-off of every level and of the ECO, then the project's own checks on release 1.1, the floorplan
 # checks and the hand-off views
-# Each step runs on its own line, whatever the one before gave, and the target fails at the end if
-# any step failed. SIGNOFF OPEN exits 0.
+# Each part runs to its end and writes its exit status, whatever the others gave, and the target fails
+# at the end if any part failed. SIGNOFF OPEN exits 0. A level's sign-off needs the tile's run, so it
+# follows it. Under make -j, the tile's sign-off runs beside the top's build, and the top's beside the
+# ECO's, so each run gets SIGNOFF_CORES cores beside the build's THREADS.
+SIGNOFF_CORES ?= 6
 SIGNOFF_PARTS := cgra_tile cgra_top cgra_top_eco checks floorplan handoff crossing
-signoff: cgra_tile cgra_top cgra_top_eco
+SIGNOFF_STATUS = $(CHECKS_DIR)/signoff_$(1).status
+.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
+
+signoff-cgra_tile: cgra_tile
 	@mkdir -p $(CHECKS_DIR)
-	signoff run signoff/cgra_tile.toml --out $(BUILD)/signoff/cgra_tile; echo $$? > $(CHECKS_DIR)/signoff_cgra_tile.status
-	signoff run signoff/cgra_top.toml --out $(BUILD)/signoff/cgra_top; echo $$? > $(CHECKS_DIR)/signoff_cgra_top.status
-	signoff run signoff/cgra_top_eco.toml --out $(BUILD)/signoff/cgra_top_eco; echo $$? > $(CHECKS_DIR)/signoff_cgra_top_eco.status
-	$(MAKE) --no-print-directory checks TOP_LEVEL=cgra_top_eco; echo $$? > $(CHECKS_DIR)/signoff_checks.status
+	signoff run signoff/cgra_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cgra_tile; echo $$? > $(call SIGNOFF_STATUS,cgra_tile)
+
+signoff-cgra_top: cgra_top signoff-cgra_tile
+	signoff run signoff/cgra_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cgra_top; echo $$? > $(call SIGNOFF_STATUS,cgra_top)
+
+signoff-cgra_top_eco: cgra_top_eco signoff-cgra_tile
+	signoff run signoff/cgra_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cgra_top_eco; echo $$? > $(call SIGNOFF_STATUS,cgra_top_eco)
+
+signoff-checks: signoff-cgra_top_eco
+	$(MAKE) --no-print-directory checks TOP_LEVEL=cgra_top_eco; echo $$? > $(call SIGNOFF_STATUS,checks)
+
+signoff-floorplan: cgra_top_eco
+	@mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory $(BUILD)/cgra_tile/check_floorplan.log $(BUILD)/cgra_top/check_floorplan.log \
-	    $(BUILD)/cgra_top_eco/check_floorplan.log; echo $$? > $(CHECKS_DIR)/signoff_floorplan.status
-	$(MAKE) --no-print-directory handoff; echo $$? > $(CHECKS_DIR)/signoff_handoff.status
-	$(MAKE) --no-print-directory bench-crossing; echo $$? > $(CHECKS_DIR)/signoff_crossing.status
+	    $(BUILD)/cgra_top_eco/check_floorplan.log; echo $$? > $(call SIGNOFF_STATUS,floorplan)
+
+signoff-handoff: cgra_top_eco
+	@mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory handoff; echo $$? > $(call SIGNOFF_STATUS,handoff)
+
+signoff-crossing:
+	@mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory bench-crossing; echo $$? > $(call SIGNOFF_STATUS,crossing)
+
+signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
-	    [ "$$(cat $(CHECKS_DIR)/signoff_$$part.status)" = 0 ] || failed="$$failed $$part"; \
+	    [ "$$(cat $(call SIGNOFF_STATUS,$$part))" = 0 ] || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
 	echo "PASS signoff: both levels, the ECO, the project's checks on release 1.1, the floorplans, the hand-off views and the crossing bench"

@@ -140,12 +140,15 @@ signoff-cgra_tile: cgra_tile
 	signoff run signoff/cgra_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cgra_tile; echo $$? > $(call SIGNOFF_STATUS,cgra_tile)
 
 signoff-cgra_top: cgra_top signoff-cgra_tile
+	@mkdir -p $(CHECKS_DIR)
 	signoff run signoff/cgra_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cgra_top; echo $$? > $(call SIGNOFF_STATUS,cgra_top)
 
 signoff-cgra_top_eco: cgra_top_eco signoff-cgra_tile
+	@mkdir -p $(CHECKS_DIR)
 	signoff run signoff/cgra_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cgra_top_eco; echo $$? > $(call SIGNOFF_STATUS,cgra_top_eco)
 
 signoff-checks: signoff-cgra_top_eco
+	@mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory checks TOP_LEVEL=cgra_top_eco; echo $$? > $(call SIGNOFF_STATUS,checks)
 
 signoff-floorplan: cgra_top_eco

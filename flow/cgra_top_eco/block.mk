@@ -50,8 +50,9 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.inputs
 
 # New cones of the changed registers, against release 1.0's synthesis and final netlist
 # The scan outputs are tied low in the RTL and driven by the chains in the layout, so they are left out.
-$(ECO_DIR)/patch.inputs: $(ECO_DIR)/1_synth.v $(ECO_RELEASE)/1_synth.v $(ECO_RELEASE)/6_final.v flow/cgra_top_eco/cone_patch.py FORCE
-	$(call eco_stamp,$(ECO_LIBERTY))
+# The final stage writes the netlist and the parasitics beside its database, so they are stamped with it.
+$(ECO_DIR)/patch.inputs: $(ECO_DIR)/1_synth.v $(ECO_RELEASE)/1_synth.v $(ECO_RELEASE)/6_final.odb flow/cgra_top_eco/cone_patch.py FORCE
+	$(call eco_stamp,$(ECO_RELEASE)/6_final.v $(ECO_LIBERTY))
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
 	@mkdir -p $(@D)/reports $(@D)/logs
@@ -62,10 +63,10 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
 	@cat $(@D)/logs/patch.log
 
 # Patch pass: release 1.0's final top without fill, the new cones placed and routed incrementally
-$(ECO_DIR)/patch/5_2_repair.inputs: $(ECO_DIR)/patch.tcl $(ECO_RELEASE)/6_final.odb $(ECO_RELEASE)/6_final.spef $(ECO_SETUP) \
+$(ECO_DIR)/patch/5_2_repair.inputs: $(ECO_DIR)/patch.tcl $(ECO_RELEASE)/6_final.odb $(ECO_SETUP) \
     $(cgra_top_INPUTS) flow/cgra_top_eco/route_setup.tcl flow/cgra_top_eco/start.tcl flow/cgra_top_eco/repair.tcl \
     flow/lib/load.tcl flow/lib/route_repair.tcl flow/lib/report.tcl flow/cgra_top/scan_enable.tcl FORCE
-	$(stamp)
+	$(call eco_stamp,$(ECO_RELEASE)/6_final.spef)
 
 $(ECO_DIR)/patch/5_2_repair.odb: $(ECO_DIR)/patch/5_2_repair.inputs
 	@mkdir -p $(@D)/logs $(@D)/reports

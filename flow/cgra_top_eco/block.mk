@@ -98,3 +98,14 @@ $(ECO_DIR)/6_final.inputs: $(ECO_DIR)/5_2_repair.odb $(ECO_SETUP) $(cgra_top_INP
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.inputs
 	@mkdir -p $(@D)/logs $(@D)/reports
 	SETUP=flow/cgra_top_eco/setup.tcl $(OPENROAD) -no_init -no_splash -exit flow/cgra_top/final.tcl > $(@D)/logs/final.log 2>&1 || (tail -20 $(@D)/logs/final.log; exit 1)
+
+# The ECO's new test on release 1.0's RTL, which must fail exactly where the exception of release 1.0 lies
+.PHONY: eco-bench-frozen
+eco-bench-frozen: $(ECO_DIR)/source/done
+	OUT=$(ECO_DIR)/frozen_bench bash flow/cgra_top_eco/frozen_bench.sh
+
+# The same run on the patched RTL, which must not be taken for release 1.0
+.PHONY: eco-bench-frozen-bad
+eco-bench-frozen-bad: $(ECO_DIR)/source/done
+	@if RTL_DIR=$(ECO_DIR)/source/rtl OUT=$(ECO_DIR)/frozen_bench_bad bash flow/cgra_top_eco/frozen_bench.sh; then \
+	    echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi

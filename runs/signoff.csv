@@ -36,3 +36,22 @@ cgra_top,setup_slack_ns,0.069044
 cgra_top,synth_cells,26496
 cgra_top,timed_endpoints,30806
 cgra_top,wire_length_um,292789
+cgra_top_eco,bench_cycles,31422
+cgra_top_eco,bench_in_beats_per_cycle,1
+cgra_top_eco,bench_ops_per_cycle,32
+cgra_top_eco,bench_out_beats_per_cycle,1
+cgra_top_eco,bench_workload_end_ns,31442.5
+cgra_top_eco,bench_workload_start_ns,29813.7
+cgra_top_eco,cell_area_um2,4394.81
+cgra_top_eco,core_area_um2,70416
+cgra_top_eco,die_area_um2,71049.9
+cgra_top_eco,excepted_endpoints,328
+cgra_top_eco,exceptions,12
+cgra_top_eco,hold_slack_ns,0.005081
+cgra_top_eco,max_delays_ns,11.0173
+cgra_top_eco,period_ns,1.01725
+cgra_top_eco,power_mw,143.214
+cgra_top_eco,setup_slack_ns,0.068859
+cgra_top_eco,synth_cells,26508
+cgra_top_eco,timed_endpoints,30806
+cgra_top_eco,wire_length_um,292990

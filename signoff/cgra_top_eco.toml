@@ -114,3 +114,25 @@ reason = "STOP is seen in the prime cycle only when its write is decoded in the 
 module = "cgra_array_control"
 text = ["default: begin"]
 reason = "state holds one of five codes from reset on, and no input leads to the three unused codes"
+
+# Goals on the ECO's changes to release 1.0's top, bounded from the patch of three register inputs:
+# 30 new cells and 10 swept ones, on 56 nets with 26 cone ends (see runs/11-release-1-1.rst)
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 56
+
+[[goal]]
+figure = "cells_moved"
+max = 56
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600

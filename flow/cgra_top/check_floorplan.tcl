@@ -350,6 +350,25 @@ expect {![llength $strays] && [lsort [dict keys $straps]] eq $strap_layers} \
 # scan_out bit. Each tile chain passes the bottom tile and then the top tile of its column.
 lassign $scan_ports enable_port in_port out_port
 set scan_cell [lindex $scan_swap 1]
+
+# Return the name of the net at the root of a clock net, back through the clock tree's buffers
+# A placed top has no tree yet, and its flops sit on the clock port's own net.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
 set flop_count 0
 foreach inst [$block getInsts] {
     if {[string match $scan_cell* [[$inst getMaster] getName]]} {
@@ -364,7 +383,7 @@ dict for {clock chains} $scan_chains {
         set foreign {}
         while {[set flop [next_flop $net]] ne "" && [llength $walk] <= $flop_count} {
             lappend walk $flop
-            if {[[[$flop findITerm CLK] getNet] getName] ne $clock} {
+            if {[clock_source [[$flop findITerm CLK] getNet]] ne $clock} {
                 lappend foreign [$flop getName]
             }
             set net [[$flop findITerm QN] getNet]

@@ -931,3 +931,13 @@ The RTL is frozen at commit ``d77ed11``, the last change to ``rtl/``. The first
 full pass to GDS at both levels called for no RTL change, and the bench covers
 every line and branch. A later change to ``rtl/`` needs a reason from a report,
 a review finding or a failing test, named in its commit.
+
+A change after release is made as an ECO on the released layout. The frozen
+RTL, bench, cases, constraints and flow scripts stay as they are, so that
+``make`` still rebuilds the release exactly. The RTL and test changes are
+patches in ``eco/``, which ``make`` applies to a copy of the frozen files, and
+the ECO is a scripted stage on the released top's final database with a
+sign-off configuration of its own. Release 1.1 is such an ECO. It changes the
+rule on STATUS.done in ``cgra_register_map`` and ``cgra_array_control`` (see
+``doc/interface.rst``), and ``runs/11-release-1-1.rst`` records how it was
+made.

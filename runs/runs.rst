@@ -54,6 +54,8 @@ run    level      stage reached          WNS         TNS       hold      overflo
 44     top        sign-off               +69.04      0         +8.55     --         0      PASS, recorded; VSS drop 1.88%
 45     both       make signoff, clean    +69.42      0         +5.40     0          0      both levels PASS, all checks pass
 46     both       release                +69.42      0         +5.40     --         0      both levels PASS
+47     top        final, rebuilt tree    +68.51 x    0         +5.14 x   0          0      tree and global route repeat exactly
+48     top ECO    sign-off, recorded     +68.86      0         +5.08     --         0      PASS; 30 cells added, 10 removed
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair, and
@@ -62,4 +64,4 @@ run    level      stage reached          WNS         TNS       hold      overflo
 Records: run 1 and 4 in ``01-first-synthesis.rst``, run 3 in
 ``02-tile-route-8-contexts.rst``, runs 8 and 9 in ``03-top-placement.rst``, runs 10 to 12 in
 ``04-top-clock-tree.rst``, runs 13 to 16 in ``05-tile-route.rst``, runs 17 to 23 in
-``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 to 41 in ``08-release-pass.rst``, runs 42 and on in ``10-drop-closure.rst``.
+``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 to 41 in ``08-release-pass.rst``, runs 42 to 46 in ``10-drop-closure.rst``, runs 47 and on in ``11-release-1-1.rst``.

@@ -71,17 +71,19 @@ scripts at `/opt/orfs/flow/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the testbench at both levels through `signoff`, mutants, the tile through placement with its floorplan and supply checks, the top through synthesis, and `signoff --early` on both levels |
+| `bash .ci/run` | the test command: the testbench at both levels through `signoff`, mutants, the ECO's patched sources and their bench, the tile through placement with its floorplan and supply checks, the top through synthesis, and `signoff --early` on both levels |
 | `make model` | regenerates the test cases in `tests/cases/` from the reference model |
 | `make bench` | runs the testbench on the RTL through `signoff` |
 | `make cgra_tile` | builds the tile from RTL to GDS, with its abstract and timing views |
-| `make cgra_top` | builds the top on the tile's views |
-| `make checks` | runs the project's own checks (pin report, Vt and hold-buffer shares, four-state and scan simulations, flat timing, link and feedthrough register skew, drop sum) |
+| `make cgra_top` | builds the top of release 1.0 on the tile's views |
+| `make cgra_top_eco` | builds release 1.1: applies the patches in `eco/` to a copy of the sources, resynthesizes the top and patches release 1.0's routed top |
+| `make eco-bench-frozen` | runs release 1.1's START-at-done test on release 1.0's RTL, where it must fail at exactly the four edges of the old exception |
+| `make checks` | runs the project's own checks (pin report, Vt and hold-buffer shares, four-state and scan simulations, flat timing, link and feedthrough register skew, drop sum) on release 1.0's top, or on release 1.1's with `TOP_LEVEL=cgra_top_eco` |
 | `make scan-sim` | shifts a pattern through every scan chain of both levels |
 | `make pictures` | draws the layout pictures of both levels from their GDS |
 | `make bench-crossing` | runs the bench with the register port's crossing checks |
-| `make handoff` | writes and reads back the hand-off views of both levels under `build/handoff/` |
-| `make signoff` | rebuilds both levels and runs `signoff` at each level, then the own checks, the floorplan checks, the hand-off views and the crossing bench |
+| `make handoff` | writes and reads back the hand-off views of the tile and of release 1.1's top under `build/handoff/` |
+| `make -j3 signoff` | rebuilds both levels and the ECO, runs `signoff` on the tile, release 1.0's top and release 1.1's, then the own checks on release 1.1, the floorplan checks, the hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build |
 
 Point `build/` at a scratch folder if you want the build outside the checkout.
 Each stage saves a database under `build/BLOCK/` and is redone only when the
@@ -91,11 +93,12 @@ content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the Verilog of the tile, the top and their units, and the project's models of the two SRAMs in `rtl/models/` |
+| `rtl/` | the Verilog of the tile, the top and their units, and the project's models of the two SRAMs in `rtl/models/`, frozen at release 1.0 |
+| `eco/` | release 1.1's RTL and test changes, as patches that `make` applies to a copy under `build/cgra_top_eco/source/` |
 | `model/` | the bit-exact reference model and the generator of the test cases |
 | `tests/` | the testbench (`tests/bench/`) and its generated cases (`tests/cases/`) |
 | `constraints/` | the SDC of each level and mode |
-| `flow/` | the Tcl flow library (`flow/lib/`), each level's setup, floorplan, clock and repair files, and the hand-off scripts (`flow/handoff/`) |
+| `flow/` | the Tcl flow library (`flow/lib/`), each level's setup, floorplan, clock and repair files, the ECO's stages (`flow/cgra_top_eco/`), and the hand-off scripts (`flow/handoff/`) |
 | `checks/` | the project's own checks of targets that `signoff` does not measure |
 | `signoff/` | the sign-off configurations, the locked limits and the list of open items |
 | `doc/` | the specification, the interface, the design review and the integration notes |

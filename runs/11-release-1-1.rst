@@ -131,6 +131,23 @@ routed nothing::
 The flow's own timing on the extracted wires gives a setup slack of +68.86 ps
 and a hold slack of +5.08 ps, against +68.51 ps and +5.14 ps in run 47.
 
+The netlist difference between release 1.0's final top and release 1.1's is
+the patch alone, as ``build/cgra_top_eco/reports/patch.txt`` lists it:
+
+=================  ===============================================================
+change             cells and nets
+=================  ===============================================================
+inputs rewired     ``u_register_map.done_reg/D``, ``done_set_reg/D``,
+                   ``u_array_control.ended_reg/D``
+cells added        30: 9 INVx1, 6 NAND2x1, 3 AND2x2, 3 AND3x1, 3 OR5x1, and one
+                   each of AO21x1, AOI211x1, NOR2x1, OA21x2, OAI21x1, OR4x1
+cells removed      10: 3 INVx1, 2 AOI21x1, 2 OR3x1, and one each of NOR2x1,
+                   OA211x2, OR5x1
+nets               30 new nets inside the new cones, 10 nets removed with the
+                   old cones, 15 nets that lost a pin, and 26 register outputs
+                   that gained one
+=================  ===============================================================
+
 Goals of the ECO's sign-off
 ---------------------------
 
@@ -155,3 +172,79 @@ again. The fill is not counted in the figures. The bounds were written after
 run 48, whose sign-off gave the first figures (30 added, 10 removed, none
 resized or moved, 439 nets rerouted), and before run 49, the release build,
 whose sign-off is the first to judge them.
+
+The ECO's sign-off (run 48)
+---------------------------
+
+``signoff run signoff/cgra_top_eco.toml --record`` on run 48 gave SIGNOFF
+PASS with 30 checks passed. Equivalence with the patched synthesis and with
+the patched RTL passes, and so do the bench on the netlist (24 of 24), the
+frozen items and the crossings. Its figures are the first rows of
+``cgra_top_eco`` in ``runs/signoff.csv``. The project's checks on release
+1.1's top (``make checks TOP_LEVEL=cgra_top_eco``) all pass, and so do the
+floorplan check of the ECO's final database and ``make handoff`` with release
+1.1's top.
+
+The floorplan check's chain rule had to change for that. It compared each
+scan flop's clock net with the clock port's, which holds only before the
+clock tree is built, and it reported every top chain on the routed database.
+It now follows the tree's buffers back to the root net. It passes on release
+1.0's placement and on release 1.1's final top, and fails on a copy of the
+latter in which one flop of chain 19 was moved to ``cfg_clk``.
+
+=============================  ================  ================
+figure (sign-off)              release 1.0       release 1.1
+=============================  ================  ================
+setup WNS at SS                +68.51 ps         +68.86 ps
+setup TNS                      0                 0
+hold WNS at FF                 +5.14 ps          +5.08 ps
+router markers, DRC            0, 0              0, 0
+static drop, VDD and VSS       1.012%, 1.882%    1.012%, 1.882%
+cells as placed                29,686            29,706
+cell area                      4,393.20 um2      4,394.81 um2
+wire length                    292,753 um        292,990 um
+power of the workload          143.214 mW        143.214 mW
+=============================  ================  ================
+
+Release 1.0's column is the sign-off of run 49, whose top equals run 47's
+database for database.
+
+The release build (run 49) and the release runs (run 50)
+--------------------------------------------------------
+
+Run 49 ran ``make -j3 THREADS=8 signoff`` once, in a new clone whose
+``build/`` started empty. It started at commit ``0257e0b``. Before make
+reached the ECO's sign-off, the checkout was moved to commit ``92947e7``,
+which changed only the ECO's goals and the record of run 48's figures, the
+targets of ``make eco-bench-frozen`` and the floorplan check's chain rule.
+None of these is read by a build stage, so the databases are those of
+``0257e0b``'s flow, which is ``92947e7``'s.
+
+- The tile's databases equal run 45's byte for byte, and the top's equal run
+  47's from synthesis to the final stage. Only the dates in the SPEF and GDS
+  headers differ. The ECO's netlist and DEF equal run 48's. Its databases
+  differ in bytes that the DEF does not show.
+- The tile, release 1.0's top and the ECO each give SIGNOFF PASS, the ECO
+  with its goals and against the record of run 48 (21 of 21 figures).
+- All 8 project checks pass on release 1.1's top: flat setup +94.2 ps
+  (links) and hold +54.3 ps (feed into pass), skew 58.7 ps and insertion
+  415.2 ps at SS, 1,816 facing pins at zero offset, SLVT 0.02%, hold buffers
+  4.34%, drop sum 2.41% on VSS, four-state clean, and the five top chains
+  shift at their release 1.0 lengths (1,462 four times and 87).
+- The floorplan checks of the tile, of release 1.0's top and of release 1.1's
+  final top pass, the hand-off views of release 1.1 are written and read back,
+  and the crossing bench passes its 11 runs.
+- ``make`` ended with ``PASS signoff`` after 4 hours (06:27 to 10:28), with
+  each sign-off run beside the next build under ``-j3``.
+
+The hand-off manifest of run 49 names the commit that wrote its views as
+``929470000000.0``, since Tcl's ``expr`` read the commit ``92947e7`` as a
+number. ``flow/handoff/manifest.tcl`` now builds that name as a string. The
+views themselves are not affected.
+
+The release runs (``signoff run --release``, run 50) were run on the build
+folder of runs 47 and 48, whose tile, top and ECO give the same netlists and
+DEF as run 49's. Both pass:
+
+    SIGNOFF PASS cgra_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cgra_top_eco: 31 passed; not applicable: antenna, rebuilt, faults

@@ -56,6 +56,8 @@ run    level      stage reached          WNS         TNS       hold      overflo
 46     both       release                +69.42      0         +5.40     --         0      both levels PASS
 47     top        final, rebuilt tree    +68.51 x    0         +5.14 x   0          0      tree and global route repeat exactly
 48     top ECO    sign-off, recorded     +68.86      0         +5.08     --         0      PASS; 30 cells added, 10 removed
+49     all        make signoff, clean    +68.86      0         +5.08     0          0      tile, top and ECO PASS, all checks pass
+50     tile, ECO  release                +68.86      0         +5.08     --         0      both PASS
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair, and

@@ -10,22 +10,42 @@ clock loads kernels and settings. Each PE issues one 16-bit operation every
 cycle from a store of 16 context words, so the array sustains 32 operations a
 cycle with both streams busy.
 
-![The routed array top, M2 to M7](runs/pictures/cgra_top.png)
+![The routed array top of release 1.1, M2 to M7](runs/pictures/cgra_top_eco.png)
 
-**Release 1.0 is signed off at both levels.** Run 45 built it with
-`make signoff` in a checkout whose `build/` started empty, from the flow of
-commit `3a7a68b`: both levels give SIGNOFF PASS, and every project check, the
-floorplan checks, the hand-off views and the crossing bench pass. The build
-began at commit `5324bb9`, whose tile flow is the same, and went on at
-`3a7a68b` in the same checkout, where `make` kept the tile's stages by their
-content stamps and rebuilt the top from its floorplan. The release
-runs of both levels (`signoff run --release`, run 46) pass against the record
-in `runs/signoff.csv`. Release 1.0 is tagged `v1.0` on the commit that lands
-these records. `signoff/pending` is empty, and no target is open. The top's
-VSS drop leaves 0.12% of its 2% share and rests on typical-only SRAM views,
-so it is an estimate (see `doc/integration.rst`). The figures below name the run that
-made them (see `runs/runs.rst` and `runs/10-drop-closure.rst`). The RTL is
-frozen at commit `d77ed11` (see the specification).
+**Release 1.1 is signed off.** It changes one rule of the register map:
+once a START is performed, STATUS.done reads 0 until the kernel that it
+started is done (see `doc/interface.rst`). The change is a functional ECO on
+release 1.0's routed top. The RTL and test changes are patches in `eco/`, and
+`make cgra_top_eco` applies them to a copy of the frozen sources,
+resynthesizes the top and patches release 1.0's final top: 30 cells added, 10
+removed, none resized or moved, and 439 nets routed again to 0 markers. The
+tile, the ports, the pins, the outline and the clock tree are release 1.0's.
+Run 49 built everything with `make -j3 THREADS=8 signoff` from an empty
+`build/`, in one invocation of 4 hours: the tile, release 1.0's top and the
+ECO each give SIGNOFF PASS, and every project check on release 1.1's top, the
+floorplan checks, the hand-off views of release 1.1 and the crossing bench
+pass. The run started at commit `0257e0b` and its checkout moved to `92947e7`
+before the ECO's sign-off, a step that changed the ECO's goals, its record and
+a check script but no input of a build stage (see
+`runs/11-release-1-1.rst`). The release runs (`signoff run --release`, run
+50) pass for the tile and the ECO, on databases whose netlists and DEF equal
+run 49's. Release 1.1 is tagged `v1.1` on the commit that lands these records.
+`signoff/pending` is empty, and no target is open.
+
+**Release 1.0** (tagged `v1.0`) was signed off in runs 45 and 46. Its top is
+now built with a clock tree stage that repeats exactly (see
+`runs/11-release-1-1.rst`), and run 49 rebuilt it byte for byte as run 47 had.
+That top differs from run 45's by a few vias, and its sign-off gives +68.5 ps
+of setup and +5.1 ps of hold, against +69.4 ps and +5.4 ps in run 45. Builds
+of commit `v1.0` itself do not repeat, and their top's hold slack moves by a
+few ps (+8.55 ps in run 44, +5.40 ps in run 45). Every build from now on gives
+the same top.
+
+The top's VSS drop leaves 0.12% of its 2% share and rests on typical-only SRAM
+views, so it is an estimate (see `doc/integration.rst`). The figures below
+name the run that made them (see `runs/runs.rst`). The RTL is frozen at commit
+`d77ed11` (see the specification), and release 1.1 changes it only through
+`eco/rtl.patch`.
 
 ## Targets and results
 
@@ -35,29 +55,30 @@ the final databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 1017.25 ps at SS | setup +4.4 ps, hold +1.9 ps (sign-off, every mode and corner) | 45 |
-| compute clock, top | 1017.25 ps at SS | setup +69.4 ps, hold +5.4 ps (sign-off, every mode and corner) | 45 |
-| tile-to-tile and feedthrough paths | met at SS and FF | setup +93.7 ps, hold +54.8 ps worst, flat, no endpoint negative in any group | 45, `make check-flat-timing` |
-| configuration clock | 5 ns, asynchronous | crossings pass at the top, with the register port's synchronisers and qualified words | 45 |
-| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 45, `make check-flat-timing` |
-| insertion delay | at most 595 ps | 414.4 ps at SS, flat | 45, `make check-flat-timing` |
-| tile-pin arrival spread | within 10 ps | 4.1 ps at SS on extracted wires, after the repair stage's branch sizing | 45 |
-| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 45, `make check-port-skew` |
-| tile outline | square, 54% starting utilization | 75.6 um square, 5,715.36 um2 | 45 |
-| top outline | at most 71,050 um2 | 334.368 x 212.49 um, 71,049.9 um2 | 45 |
-| channels between tiles | at most 8 um | 7.776 um across, 6.48 um up | 45 |
-| facing pins | zero offset | 1,816 inter-tile nets, all at zero offset on one layer | 45, `make check-pin-report` |
-| layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as routed; `signoff` routing passes at both levels | 45 |
-| SLVT share | at most 25% at each level | tile 0%, top 0.02% | 45, `make check-vt-share` |
-| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.34% | 45, `make check-hold-share` |
-| static IR drop | 3% in all (1% tile, 2% top) | tile VDD 0.36%, VSS 0.53%; top VDD 1.01%, VSS 1.88%; sum 1.37% on VDD, 2.41% on VSS | 45, `make check-ir-sum` |
-| throughput | 32 operations a cycle, both streams busy | 32.0 operations, 1.0 input and 1.0 output beats a cycle | bench `+test=workload`, 45 |
-| neighbour hop | next cycle, across tiles too | 1 cycle on all eight hops tried | bench `+test=hop`, 45 |
-| feeder latency | equal in both rows, at most 6 | 4 cycles in both rows | bench `+test=feed_latency`, 45 |
-| size | estimate about 223,000 cells and 14 SRAMs | tile 22,140 cells as placed, top 29,686, in all 8 x 22,140 + 29,686 = 206,806 cells (taps and fill left out) and 14 SRAMs, at `CONTEXTS` = 16, its largest legal value | 45 |
+| compute clock, tile | 1017.25 ps at SS | setup +4.4 ps, hold +1.9 ps (sign-off, every mode and corner) | 49 |
+| compute clock, top | 1017.25 ps at SS | release 1.1: setup +68.9 ps, hold +5.1 ps; release 1.0's top in the same build: +68.5 ps and +5.1 ps (sign-off, every mode and corner) | 49 |
+| tile-to-tile and feedthrough paths | met at SS and FF | setup +94.2 ps, hold +54.3 ps worst, flat, no endpoint negative in any group | 49, `make check-flat-timing` |
+| configuration clock | 5 ns, asynchronous | crossings pass at the top, with the register port's synchronisers and qualified words | 49 |
+| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 49, `make check-flat-timing` |
+| insertion delay | at most 595 ps | 415.2 ps at SS, flat | 49, `make check-flat-timing` |
+| tile-pin arrival spread | within 10 ps | 3.7 ps at SS on extracted wires, after the repair stage's branch sizing | 49 |
+| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 49, `make check-port-skew` |
+| tile outline | square, 54% starting utilization | 75.6 um square, 5,715.36 um2 | 49 |
+| top outline | at most 71,050 um2 | 334.368 x 212.49 um, 71,049.9 um2 | 49 |
+| channels between tiles | at most 8 um | 7.776 um across, 6.48 um up | 49 |
+| facing pins | zero offset | 1,816 inter-tile nets, all at zero offset on one layer | 49, `make check-pin-report` |
+| layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as routed; `signoff` routing passes at both levels and on the ECO | 49 |
+| SLVT share | at most 25% at each level | tile 0%, top 0.02% | 49, `make check-vt-share` |
+| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.34% | 49, `make check-hold-share` |
+| static IR drop | 3% in all (1% tile, 2% top) | tile VDD 0.36%, VSS 0.53%; top VDD 1.01%, VSS 1.88%; sum 1.37% on VDD, 2.41% on VSS | 49, `make check-ir-sum` |
+| throughput | 32 operations a cycle, both streams busy | 32.0 operations, 1.0 input and 1.0 output beats a cycle | bench `+test=workload`, 49 |
+| neighbour hop | next cycle, across tiles too | 1 cycle on all eight hops tried | bench `+test=hop`, 49 |
+| feeder latency | equal in both rows, at most 6 | 4 cycles in both rows | bench `+test=feed_latency`, 49 |
+| size | estimate about 223,000 cells and 14 SRAMs | tile 22,140 cells as placed, release 1.1's top 29,706, in all 8 x 22,140 + 29,706 = 206,826 cells (taps and fill left out) and 14 SRAMs, at `CONTEXTS` = 16, its largest legal value | 49 |
 
-The bench passes all its runs on the RTL, covers every line and branch, and
-catches every drawn mutant at both levels (30 of 30 and 20 of 20 at the tile and at the top in run 45). A wrapper bench (`make bench-crossing`) checks that the
+The table gives release 1.1, the tile and the ECO's top. The bench passes all
+its runs on the RTL, covers every line and branch, and
+catches every drawn mutant at both levels (30 of 30 and 20 of 20 at the tile and at the top in run 49). A wrapper bench (`make bench-crossing`) checks that the
 register port's request words and acknowledge data hold while their handshake
 is up, and the scan shift simulation asserts the rule for changing `scan_en`
 around a capture pulse.
@@ -80,7 +101,7 @@ scripts at `/opt/orfs/flow/platforms/asap7`.
 | `make eco-bench-frozen` | runs release 1.1's START-at-done test on release 1.0's RTL, where it must fail at exactly the four edges of the old exception |
 | `make checks` | runs the project's own checks (pin report, Vt and hold-buffer shares, four-state and scan simulations, flat timing, link and feedthrough register skew, drop sum) on release 1.0's top, or on release 1.1's with `TOP_LEVEL=cgra_top_eco` |
 | `make scan-sim` | shifts a pattern through every scan chain of both levels |
-| `make pictures` | draws the layout pictures of both levels from their GDS |
+| `make pictures` | draws the layout pictures of the tile and of both releases of the top from their GDS |
 | `make bench-crossing` | runs the bench with the register port's crossing checks |
 | `make handoff` | writes and reads back the hand-off views of the tile and of release 1.1's top under `build/handoff/` |
 | `make -j3 signoff` | rebuilds both levels and the ECO, runs `signoff` on the tile, release 1.0's top and release 1.1's, then the own checks on release 1.1, the floorplan checks, the hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build |

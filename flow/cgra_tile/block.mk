@@ -17,3 +17,6 @@ cgra_tile_repair: $(BUILD)/cgra_tile/5_2_repair.odb
 cgra_tile_final: $(BUILD)/cgra_tile/6_final.odb
 cgra_tile_views: $(BUILD)/cgra_tile/views.done $(BUILD)/cgra_tile/abstract.lef
 cgra_tile_check: $(BUILD)/cgra_tile/check_floorplan.log
+
+# The final stage writes the GDS beside its database
+$(BUILD)/cgra_tile/6_final.gds: $(BUILD)/cgra_tile/6_final.odb ;

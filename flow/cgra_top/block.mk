@@ -71,8 +71,10 @@ $(BUILD)/cgra_top/5_route.odb: $(BUILD)/cgra_top/5_route.inputs
 cgra_top_REPAIR_INPUTS := $(cgra_top_INPUTS) flow/cgra_top/scan_enable.tcl flow/cgra_top/clock_report.tcl flow/cgra_top/clock_branches.tcl
 
 # Fill, netlist, DEF and GDS
-# The tile's GDS joins the top's when it exists, so its appearance rebuilds the stage.
-$(BUILD)/cgra_top/6_final.inputs: $(BUILD)/cgra_top/5_2_repair.odb $(cgra_top_INPUTS) flow/cgra_top/final.tcl flow/cgra_top/gds.py flow/cgra_top/clock_report.tcl flow/lib/report.tcl $(wildcard $(BUILD)/cgra_tile/6_final.gds) FORCE
+# The tile's GDS joins the top's, so it is a prerequisite. It is named, not found by a wildcard: a wildcard
+# is taken when make reads this file, so a clean build's stamp would leave it out and any later make would
+# rebuild the stage.
+$(BUILD)/cgra_top/6_final.inputs: $(BUILD)/cgra_top/5_2_repair.odb $(cgra_top_INPUTS) flow/cgra_top/final.tcl flow/cgra_top/gds.py flow/cgra_top/clock_report.tcl flow/lib/report.tcl $(BUILD)/cgra_tile/6_final.gds FORCE
 	$(stamp)
 
 $(BUILD)/cgra_top/6_final.odb: $(BUILD)/cgra_top/6_final.inputs

@@ -91,8 +91,9 @@ $(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/5_2_repair.inputs
 	SETUP=flow/cgra_top_eco/route_setup.tcl $(OPENROAD) -no_init -no_splash -exit flow/lib/route_repair.tcl > $(@D)/logs/route_repair.log 2>&1 || (tail -20 $(@D)/logs/route_repair.log; exit 1)
 
 # Fill, netlist, DEF, GDS and parasitics of release 1.1
+# The tile's GDS is named, as in the top's final stage (flow/cgra_top/block.mk).
 $(ECO_DIR)/6_final.inputs: $(ECO_DIR)/5_2_repair.odb $(ECO_SETUP) $(cgra_top_INPUTS) flow/cgra_top/final.tcl flow/cgra_top/gds.py \
-    flow/cgra_top/clock_report.tcl flow/lib/load.tcl flow/lib/report.tcl $(wildcard $(BUILD)/cgra_tile/6_final.gds) FORCE
+    flow/cgra_top/clock_report.tcl flow/lib/load.tcl flow/lib/report.tcl $(BUILD)/cgra_tile/6_final.gds FORCE
 	$(stamp)
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.inputs

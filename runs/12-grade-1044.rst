@@ -251,9 +251,7 @@ Release runs in the development folder (run 60)
 their own ``--out``, gives SIGNOFF PASS on both, the record check included
 (29 and 31 checks passed). These runs show the release bars met on the
 databases above; they are not the release runs that release 1.2 needs, which
-run in the folder of a clean ``make signoff``. That build, which builds
-releases 1.0, 1.1 and 1.2 from an empty ``build/`` and runs every sign-off and
-check above, has not been run yet.
+run in the folder of a clean ``make signoff`` (runs 62 to 64 below).
 
 The new make signoff in the development folder (run 61)
 -------------------------------------------------------
@@ -264,4 +262,124 @@ release 1.1's top and both grade configurations give SIGNOFF PASS, all eight
 checks pass on release 1.1 and on release 1.2 (drop sums 2.41% and 2.53%),
 and the floorplan checks, release 1.2's hand-off and the crossing bench pass.
 It took 82 minutes. This run checks the parts and their order; it is not the
-clean build, whose time is still to be measured.
+clean build (runs 62 and 63).
+
+The clean build, first invocation (run 62)
+------------------------------------------
+
+``make -j3 THREADS=8 signoff`` ran in a new clone of commit ``573601b``, whose
+``build/`` started empty, from 16:16:59 UTC.
+
+- Every build stage of releases 1.0, 1.1 and 1.2 ran once, in order, and the
+  last of them, the grade's final top, was written at 19:03, 2 hours and 47
+  minutes in. The tile's and the grade tile's sign-off ran beside the builds
+  and both give SIGNOFF PASS.
+- The clone lay in a folder where ``signoff`` found no locked limits beside
+  it, so the tile's run reports ``lock`` as not applicable. From then on the
+  lock was found, and the grade tile's run compares it (PASS). A separate
+  ``signoff run signoff/cgra_tile.toml --only lock`` in the same folder passes
+  its 3 items.
+- The floorplan part runs a make of its own. That make read the Makefile
+  again once the tile's GDS existed, and two stamps then differed from the
+  outer make's: the final stages of release 1.0's top and of the ECO listed
+  the tile's GDS through a ``$(wildcard ...)``, which had been empty when the
+  outer make read the file in the empty folder. The floorplan make rebuilt
+  release 1.0's final top, then the ECO's patch, repair and final stages,
+  while the ECO's and the grade top's sign-off runs were reading their
+  databases. The rebuilt netlists and DEF equal those of the development
+  folder (runs 55 to 61). The GDS files have the development folder's sizes
+  and differ from them in 600 to 950 bytes, as the dates in each cell's
+  header would, and the SPEF in its date; the ECO's database differs in bytes
+  that the DEF does not show.
+- The run was stopped at 19:34, 3 hours and 17 minutes in, with the ECO's
+  final stage half written, since the sign-off runs of the ECO and of the
+  grade's top could not stand on databases rewritten under them. The ECO's
+  final outputs were deleted so that the next make would write them again.
+
+Commit ``0e48d15`` names the tile's GDS as a prerequisite of both final
+stages. In a folder where the GDS exists the stamps list the same files as
+before, so no stage of the development folder or of this build is redone by
+the change.
+
+The clean build, resumed (run 63)
+---------------------------------
+
+``make -j3 THREADS=8 signoff`` ran again in the same folder at ``0e48d15``,
+from 19:34:09 UTC.
+
+- It wrote the ECO's final stage again (its netlist and DEF equal run 62's),
+  and the grade's top swap pass, whose database came out byte for byte as
+  before, so its later stages stood.
+- The hand-off part's own make then built the grade tile's final stage
+  again, although its stamp had not changed and its database had been read
+  by the floorplan part half a minute before. The cause is not found. The
+  rebuilt database equals the first one byte for byte (the grade tile's views
+  were not redone), and its netlist and DEF equal the development folder's,
+  but its GDS header has a new date, so the grade top's final stage was
+  written again too (same DEF). The grade tile's sign-off ran from 19:34 to
+  about 19:55, and its final files were rewritten between 19:42:46 and
+  19:43:17. That run passes, on files whose content is the same before and
+  after, but it is not a run on settled files. The sign-off of release 1.1's
+  top and of the grade's top started after every rewrite.
+- SIGNOFF PASS on all four configurations, with the lock compared in each:
+
+  ==============  ========  ========  =========  ============
+  configuration   checks    setup     hold       power (TT)
+  ==============  ========  ========  =========  ============
+  cgra_tile       28        +4.38 ps  +1.88 ps   2.278 mW
+  cgra_top_eco    31        +68.86    +5.08      143.21
+  cgra_tile_1044  29        +6.27     +1.88      2.406
+  cgra_top_1044   31        +9.02     +5.08      149.75
+  ==============  ========  ========  =========  ============
+
+- All 8 project checks pass on release 1.1 and on release 1.2, with the
+  figures of runs 49 and 59: on release 1.2, flat setup +34.4 ps (links) and
+  hold +54.3 ps (feed into pass), skew 58.7 ps and insertion 415.2 ps at SS,
+  1,816 facing pins at zero offset, SLVT 0.06% (tile) and 0.02% (top), hold
+  buffers 2.47% and 4.34%, register skew 13.9 ps at SS, drop sums 2.41%
+  (release 1.1) and 2.53% (release 1.2) on VSS, four-state clean and every
+  chain shifting at its length. The floorplan checks of all five final
+  databases pass, release 1.2's hand-off views are written and read back, and
+  the crossing bench passes its 11 runs.
+- ``make`` ended with ``PASS signoff`` at 20:49:36, 75 minutes after it
+  started. No stage was built again after 19:50, and none while release 1.1's
+  top or the grade's top were signed off.
+
+Run 62 built everything in 2 hours and 47 minutes, and run 63 ran every
+sign-off and check part in 75 minutes, some 25 of them on the rebuilt stages.
+One invocation of ``make -j3 THREADS=8 signoff`` in an empty folder at
+``0e48d15`` is therefore expected to take about 4 hours, within the five
+that the target allows. It has not run as a single invocation, so that figure
+is an estimate from these two runs, not a measurement.
+
+Release runs in the clean build's folder (run 64)
+-------------------------------------------------
+
+``signoff run --release`` on ``signoff/cgra_tile_1044.toml`` and
+``signoff/cgra_top_1044.toml``, in run 63's folder with their own ``--out``,
+started at 20:36, after the last stage of run 63 had been written (19:50),
+beside run 63's checks, which built nothing (its log shows no stage after
+19:50). Both pass, the lock,
+the frozen figures, the goals and the record included:
+
+    SIGNOFF PASS cgra_tile_1044: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cgra_top_1044: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's run took 19 minutes and the top's 35, side by side at ``-j 6``.
+No database of the folder changed during them.
+
+What is left of the clean build
+-------------------------------
+
+- One invocation of ``make -j3 THREADS=8 signoff`` from an empty ``build/``
+  has not run since the fix, so its time (about 4 hours expected) is not
+  measured.
+- The cause of the grade tile's rebuild in run 63 is not found. Its stamp
+  did not change and no stage before it was redone, so make must have found
+  the database missing or older than the stamp. The floorplan check, the
+  only script of the project that read it just before, does not write it. The next clean run is to be made with ``make --debug=b`` on
+  the parts' own makes, so that the reason is logged.
+- The structure lets a part's own make build a stage while another part signs
+  it off. Building every level before any part starts, and letting the parts'
+  makes fail instead of building, would turn such a rebuild into a visible
+  failure.

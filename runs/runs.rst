@@ -69,6 +69,9 @@ run    level      stage reached          WNS         TNS       hold      overflo
 59     both       grade checks           +34.4 f     0         +54.3 f   --         --     all 8 checks, floorplans, hand-off
 60     both       grade release, dev     +9.02       0         +5.08     --         0      both PASS; not the clean build
 61     all        make signoff, dev      +9.02       0         +5.08     0          0      every part PASS, builds up to date
+62     all        make signoff, clean    --          --        --        --         --     all built in 2 h 47; stopped, rebuilds
+63     all        make signoff, resumed  +9.02       0         +5.08     0          0      every part PASS in 75 min
+64     both       grade release, clean   +9.02       0         +5.08     --         0      both PASS in run 63's folder
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,

@@ -13,28 +13,32 @@ busy.
 
 ![The routed array top of release 1.2, M2 to M7](runs/pictures/cgra_top_1044.png)
 
-**Release 1.2, the 1,044.48 MHz grade, passes sign-off at both levels; its
-clean build and release runs are still to run.** Release 1.2 clocks the array
-at 1,044.48 MHz, a period of 957.414 ps, with release 1.1's function, ports,
-pins, outlines, grid and clock tree. At the grade's period release 1.1 misses
-only inside the tile: 38 register-to-register endpoints, worst -20.1 ps, while
-the top, the ports and every flat tile-to-tile group meet (run 51). The grade
-is a timing ECO on release 1.1's routed databases. `make cgra_tile_1044` swaps
-13 of the tile's cells to their SLVT twins in place, which moves nothing and
-routes no net again, and `make cgra_top_1044` runs the same stages on the top,
-which needed no change. With `signoff run --record`, the grade's tile gives
-SIGNOFF PASS at setup +6.3 ps and hold +1.9 ps (run 54), and the grade's top
-SIGNOFF PASS at setup +9.0 ps and hold +5.1 ps (run 58). Every project check
-passes on release 1.2, as do its floorplan checks and hand-off views (run 59),
-and `signoff run --release` passes on both grade configurations in the
-development build folder (run 60). The new `make -j3 signoff` passes every
-part in that folder (run 61). Two steps are left: one `make signoff` from a
-clean checkout, which builds releases 1.0, 1.1 and 1.2 and runs all of these
-with release 1.1's sign-off, and `signoff run --release` on both grade
-configurations in that build's folder. Until then release 1.2 has no tag, and
-its figures come from the development build folder. `runs/12-grade-1044.rst`
-records how the grade was made, and the specification derives its constraints.
-`signoff/pending` is empty, and no sign-off target is open.
+**Release 1.2, the 1,044.48 MHz grade, is signed off at both levels**
+(tagged `v1.2`). It clocks the array at 1,044.48 MHz, a period of 957.414 ps,
+with release 1.1's function, ports, pins, outlines, grid and clock tree. At the
+grade's period release 1.1 misses only inside the tile: 38
+register-to-register endpoints, worst -20.1 ps, while the top, the ports and
+every flat tile-to-tile group meet (run 51). The grade is a timing ECO on
+release 1.1's routed databases. `make cgra_tile_1044` swaps 13 of the tile's
+cells to their SLVT twins in place, which moves nothing and routes no net
+again, and `make cgra_top_1044` runs the same stages on the top, which needed
+no change. A clean build of commit `0e48d15` gives SIGNOFF PASS on the grade's
+tile at setup +6.27 ps and hold +1.88 ps, 2.41 mW, and on the grade's top at
+setup +9.02 ps and hold +5.08 ps, 149.75 mW, with static drop sums of 1.44% on
+VDD and 2.53% on VSS (runs 62 and 63); the tile and release 1.1's top pass in
+the same build, and every project check passes on releases 1.1 and 1.2.
+`signoff run --release` passes on both grade configurations in that build's
+folder (run 64). The clean build ran as two invocations: the first built
+everything from an empty `build/` in 2 hours and 47 minutes and was stopped
+when a part's own make rebuilt two final stages under running sign-offs;
+after a fix, the second ran every sign-off and check part in 75 minutes. In
+the second, the hand-off part rebuilt the grade tile's final stage once more
+(the same database byte for byte) while that tile's sign-off ran, for a cause
+not yet found (see `runs/12-grade-1044.rst`). One invocation of `make -j3
+THREADS=8 signoff` from an empty `build/` has not run since the fix.
+`runs/12-grade-1044.rst` records how the grade was made, and the
+specification derives its constraints. `signoff/pending` is empty, and no
+sign-off target is open.
 
 **Release 1.1** (tagged `v1.1`) **is signed off at 983.04 MHz and stays
 buildable.** It changes one rule of the register map: once a START is
@@ -83,21 +87,21 @@ the final databases.
 Every other target of the specification stays as the release 1.1 table below
 gives it, and the figures that the grade leaves unchanged (outlines, channels,
 facing pins, layers, throughput, latencies and size) are those of that table,
-measured again on release 1.2 in run 59 where a check gives them.
+measured again on release 1.2 in runs 59 and 63 where a check gives them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 957.414 ps at SS | setup +6.3 ps, hold +1.9 ps (sign-off, every mode and corner) | 54 |
-| compute clock, top | 957.414 ps at SS | setup +9.0 ps, hold +5.1 ps (sign-off, every mode and corner) | 58 |
-| tile-to-tile and feedthrough paths | met at SS and FF | setup +34.4 ps (links), hold +54.3 ps worst, flat, no endpoint negative in any group | 59, `make check-flat-timing` |
-| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 59 |
-| insertion delay | at most 595 ps | 415.2 ps at SS, flat | 59 |
-| tile-pin arrival spread | within 10 ps | 3.7 ps at SS on extracted wires | 57 |
-| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 59, `make check-port-skew` |
-| SLVT share | at most 25% at each level | tile 0.06% (13 of 22,030 cells), top 0.02% | 59, `make check-vt-share` |
-| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.34% | 59, `make check-hold-share` |
-| static IR drop | 3% in all (0.8% tile, 2.2% top at the grade) | tile VDD 0.38%, VSS 0.56%; top VDD 1.06%, VSS 1.96%; sum 1.44% on VDD, 2.53% on VSS | 54, 58, `make check-ir-sum` |
-| power of the workload | no limit | tile 2.41 mW, top 149.8 mW at TT | 54, 58 |
+| compute clock, tile | 957.414 ps at SS | setup +6.27 ps, hold +1.88 ps (sign-off, every mode and corner) | 63, 64 |
+| compute clock, top | 957.414 ps at SS | setup +9.02 ps, hold +5.08 ps (sign-off, every mode and corner) | 63, 64 |
+| tile-to-tile and feedthrough paths | met at SS and FF | setup +34.4 ps (links), hold +54.3 ps worst, flat, no endpoint negative in any group | 63, `make check-flat-timing` |
+| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 63 |
+| insertion delay | at most 595 ps | 415.2 ps at SS, flat | 63 |
+| tile-pin arrival spread | within 10 ps | 3.7 ps at SS on extracted wires | 63 |
+| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 63, `make check-port-skew` |
+| SLVT share | at most 25% at each level | tile 0.06% (13 of 22,030 cells), top 0.02% | 63, `make check-vt-share` |
+| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.34% | 63, `make check-hold-share` |
+| static IR drop | 3% in all (0.8% tile, 2.2% top at the grade) | tile VDD 0.38%, VSS 0.56%; top VDD 1.06%, VSS 1.96%; sum 1.44% on VDD, 2.53% on VSS | 63, `make check-ir-sum` |
+| power of the workload | no limit | tile 2.41 mW, top 149.75 mW at TT | 63 |
 
 ### Release 1.1 at 983.04 MHz
 
@@ -167,7 +171,7 @@ scripts at `/opt/orfs/flow/platforms/asap7`.
 | `make pictures` | draws the layout pictures of each release's tile and top from their GDS |
 | `make bench-crossing` | runs the bench with the register port's crossing checks |
 | `make handoff` | writes and reads back the hand-off views of release 1.2's tile and top, at the grade, under `build/handoff/`; `HANDOFF_RELEASE=1.1` writes release 1.1's under `build/handoff-1.1/` |
-| `make -j3 signoff` | builds releases 1.0, 1.1 and 1.2, runs `signoff` on the tile, release 1.1's top and both levels of the grade, then the own checks on releases 1.1 and 1.2, the floorplan checks, release 1.2's hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build. It has not run in this form from an empty `build/` yet, so its time is not measured. Run 49's form took 4 hours, 58 minutes of it in release 1.0's top sign-off, which this form leaves out; the grade's builds took 9 and 12 minutes and its sign-off runs 19 and 30 minutes beside other work (runs 53 to 58), so the form is expected to take about 4.5 hours. In the development folder, with every build up to date, its sign-off and check parts all passed in 82 minutes (run 61) |
+| `make -j3 signoff` | builds releases 1.0, 1.1 and 1.2, runs `signoff` on the tile, release 1.1's top and both levels of the grade, then the own checks on releases 1.1 and 1.2, the floorplan checks, release 1.2's hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build. With `THREADS=8`, from an empty `build/`, the builds took 2 hours and 47 minutes (run 62) and every sign-off and check part 75 minutes (run 63), so one invocation is expected to take about 4 hours; it has not yet run as one invocation since the Makefile fix of run 62 |
 
 Point `build/` at a scratch folder if you want the build outside the checkout.
 Each stage saves a database under `build/BLOCK/` and is redone only when the

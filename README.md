@@ -36,6 +36,8 @@ the second, the hand-off part rebuilt the grade tile's final stage once more
 (the same database byte for byte) while that tile's sign-off ran, for a cause
 not yet found (see `runs/12-grade-1044.rst`). One invocation of `make -j3
 THREADS=8 signoff` from an empty `build/` has not run since the fix.
+Release 1.2 is tagged `v1.2` on commit `8060f22`, whose sign-off inputs are
+`0e48d15`'s.
 `runs/12-grade-1044.rst` records how the grade was made, and the
 specification derives its constraints. `signoff/pending` is empty, and no
 sign-off target is open.

@@ -141,6 +141,15 @@ check-ir-sum:
 # SIGNOFF_CORES cores beside the build's THREADS.
 SIGNOFF_CORES ?= 6
 SIGNOFF_PARTS := cgra_tile cgra_top_eco cgra_tile_1044 cgra_top_1044 checks checks_1044 floorplan handoff crossing
+
+# A part's own make reads the levels and never builds one
+# The levels that a part reads are its prerequisites, so this make has built them before the part
+# starts. The part's make takes every file in the levels' build folders as built (make --assume-old), so
+# that no stage is rebuilt while a sign-off reads it, and a part that needs a missing one fails. The
+# list is taken when the part starts, since the folders are empty when this make reads the Makefile.
+SIGNOFF_LEVELS := cgra_tile cgra_top cgra_top_eco cgra_tile_1044 cgra_top_1044
+PART_MAKE = $(MAKE) --no-print-directory $$(find $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS)) -type f \
+    ! -name check_floorplan.log ! -path '*/logs/*' ! -path '*/reports/*' -printf ' --assume-old=%p' 2>/dev/null)
 SIGNOFF_STATUS = $(CHECKS_DIR)/signoff_$(1).status
 .PHONY: signoff-cgra_top $(addprefix signoff-,$(SIGNOFF_PARTS))
 
@@ -160,26 +169,26 @@ $(eval $(call signoff_part,cgra_top_1044,cgra_top_1044,signoff-cgra_tile_1044))
 # The project's checks on release 1.1 and on release 1.2, each in a folder of its own
 signoff-checks: signoff-cgra_top_eco
 	@mkdir -p $(CHECKS_DIR)
-	$(MAKE) --no-print-directory checks TILE_LEVEL=cgra_tile TOP_LEVEL=cgra_top_eco; echo $$? > $(call SIGNOFF_STATUS,checks)
+	$(PART_MAKE) checks TILE_LEVEL=cgra_tile TOP_LEVEL=cgra_top_eco; echo $$? > $(call SIGNOFF_STATUS,checks)
 
 signoff-checks_1044: signoff-cgra_top_1044
 	@mkdir -p $(CHECKS_DIR)
-	$(MAKE) --no-print-directory checks TILE_LEVEL=cgra_tile_1044 TOP_LEVEL=cgra_top_1044 CHECKS_DIR=$(BUILD)/checks-1.2; \
+	$(PART_MAKE) checks TILE_LEVEL=cgra_tile_1044 TOP_LEVEL=cgra_top_1044 CHECKS_DIR=$(BUILD)/checks-1.2; \
 	    echo $$? > $(call SIGNOFF_STATUS,checks_1044)
 
 signoff-floorplan: cgra_top_eco cgra_top_1044
 	@mkdir -p $(CHECKS_DIR)
-	$(MAKE) --no-print-directory $(BUILD)/cgra_tile/check_floorplan.log $(BUILD)/cgra_top/check_floorplan.log \
+	$(PART_MAKE) $(BUILD)/cgra_tile/check_floorplan.log $(BUILD)/cgra_top/check_floorplan.log \
 	    $(BUILD)/cgra_top_eco/check_floorplan.log $(BUILD)/cgra_tile_1044/check_floorplan.log \
 	    $(BUILD)/cgra_top_1044/check_floorplan.log; echo $$? > $(call SIGNOFF_STATUS,floorplan)
 
 signoff-handoff: cgra_top_1044
 	@mkdir -p $(CHECKS_DIR)
-	$(MAKE) --no-print-directory handoff; echo $$? > $(call SIGNOFF_STATUS,handoff)
+	$(PART_MAKE) handoff; echo $$? > $(call SIGNOFF_STATUS,handoff)
 
 signoff-crossing:
 	@mkdir -p $(CHECKS_DIR)
-	$(MAKE) --no-print-directory bench-crossing; echo $$? > $(call SIGNOFF_STATUS,crossing)
+	$(PART_MAKE) bench-crossing; echo $$? > $(call SIGNOFF_STATUS,crossing)
 
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@failed=""; \

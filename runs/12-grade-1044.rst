@@ -368,18 +368,92 @@ the frozen figures, the goals and the record included:
 The tile's run took 19 minutes and the top's 35, side by side at ``-j 6``.
 No database of the folder changed during them.
 
+The clean build in one invocation (run 65)
+------------------------------------------
+
+``make -j3 --debug=b THREADS=8 signoff`` ran in a new clone of commit
+``2f34c17``, whose ``build/`` started empty, beside the locked limits, from
+21:44:13 UTC. It ended at 01:46:00 with ``FAIL signoff: cgra_top_1044``,
+after 14,508 s (4 hours and 2 minutes).
+
+- Every build stage ran once in the outer make, and the last of them, the
+  grade's final top, was written by 00:29, 2 hours and 45 minutes in. No
+  part's make built a stage before 00:31.
+- Eight of the nine parts pass: SIGNOFF PASS on ``cgra_tile`` (28 checks),
+  ``cgra_top_eco`` (31) and ``cgra_tile_1044`` (29), each comparing the lock;
+  all 8 project checks on release 1.1 and on release 1.2; the floorplan
+  checks of the five databases; release 1.2's hand-off views; and the
+  crossing bench.
+- The hand-off part's make rebuilt the grade tile's final stage from 00:31:50
+  to 00:34:11, the moment the floorplan part's check of that database ended,
+  as in run 63. The database and DEF are byte for byte those of runs 63 and
+  61; the GDS and SPEF differ in their header dates. The new GDS bytes
+  changed the grade top's final stamp, which names the tile's GDS, so the same
+  make rebuilt the grade top's final stage from 00:41:29 to 00:43:13 (its DEF
+  again equal to run 63's). Both rebuilds fell inside the grade top's
+  sign-off, which ran from 00:29:27 to 01:16:46.
+- That sign-off fails two checks, both on the rewritten tile:
+
+      FAIL  levels       0 of 1 items passed, 0 s
+              fail cgra_tile: no run of its own has judged this GDS; see 'signoff help levels'
+      FAIL  record       20 of 21 items passed, 0 s
+              fail power_mw: 130.5, recorded as 149.75 (within 3)
+
+  The tile's own run had judged the GDS written at 22:54. In the same
+  report the tiles' share of the power (``macro_power_mw``) reads 110.36 mW
+  against 129.61 in run 63, and the all-level cell count is missing. The
+  workload energy follows the power; the drop reads 13.66 mV against 13.75,
+  and the other figures are run 63's but for run times.
+- Make's basic debug output names no reason for remaking the grade tile's
+  final database: no prerequisite newer and none missing. The hand-off
+  part's make reached it 14 levels down, through the grade top's swap stamp,
+  the grade tile's views and their stamp. A make that takes a file as
+  intermediate looks through it to that file's own prerequisites, here the
+  always-remade ``FORCE`` of the stamp, and remakes without naming one; that
+  fits the log, but why only a part's make does it is not found. A copy of
+  run 63's folder, with the hand-off part's make started alone on it, did
+  not rebuild the stage.
+
+Commit ``2e449b1`` removes the case rather than its cause. Each part's make is
+started with every file of the five levels' build folders taken as built
+(``make --assume-old``), listed when the part starts, so a part reads the
+levels and never builds one; the outer make builds them first, as the parts'
+prerequisites. On that copy of run 63's folder, with the grade tile's final
+stamp made newer than its database, the hand-off part's make as before
+started the grade tile's final stage; with the change it went straight to
+the hand-off views and built no stage. No stage input changed.
+
+Every part again, with the parts' makes reading only (run 66)
+------------------------------------------------------------
+
+``make -j3 --debug=b THREADS=8 signoff`` ran again in run 65's folder, its
+checkout moved to ``2e449b1``, from 01:53:46. Every stage was up to date: no
+make of the run remade a database, netlist, GDS or SPEF, and each part's make
+started with the levels' files taken as built.
+
+- The crossing bench, the floorplan checks and release 1.2's hand-off views
+  pass (01:55, 01:58 and 02:13).
+- SIGNOFF PASS on ``cgra_tile`` (28 checks) and ``cgra_tile_1044`` (29), at
+  02:22 and 02:21; the grade tile's run judges the GDS rewritten at 00:32,
+  the one that the grade top's final stage merged.
+- SIGNOFF PASS on ``cgra_top_eco`` (31) and on ``cgra_top_1044`` (31) at
+  03:06. The grade top passes ``levels`` and ``record`` again: power 149.75 mW,
+  of which 129.61 mW in the tiles, 174,819 cells in all levels, drop 13.75 mV,
+  setup +9.02 ps and hold +5.08 ps, the figures of run 63.
+- The run was stopped at 03:11, with the project's checks on releases 1.1 and
+  1.2 started. They passed in run 65 on the same databases (the grade top's
+  as rewritten at 00:42), and were not run to their end here.
+
+So the failure of run 65 came from the rewrite, and with the parts' makes
+reading only, every sign-off passes on the clean build's databases. Run 66 is
+not a clean build: it reused run 65's stages.
+
 What is left of the clean build
 -------------------------------
 
 - One invocation of ``make -j3 THREADS=8 signoff`` from an empty ``build/``
-  has not run since the fix, so its time (about 4 hours expected) is not
-  measured.
-- The cause of the grade tile's rebuild in run 63 is not found. Its stamp
-  did not change and no stage before it was redone, so make must have found
-  the database missing or older than the stamp. The floorplan check, the
-  only script of the project that read it just before, does not write it. The next clean run is to be made with ``make --debug=b`` on
-  the parts' own makes, so that the reason is logged.
-- The structure lets a part's own make build a stage while another part signs
-  it off. Building every level before any part starts, and letting the parts'
-  makes fail instead of building, would turn such a rebuild into a visible
-  failure.
+  at ``2e449b1`` or later, and the release runs in its folder. Run 65 gives
+  its time: 4 hours and 2 minutes, of which 2 hours and 45 minutes are
+  builds.
+- The cause of the part's rebuild in runs 63 and 65 is not found; commit
+  ``2e449b1`` keeps a part's make from acting on it.

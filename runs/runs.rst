@@ -72,6 +72,8 @@ run    level      stage reached          WNS         TNS       hold      overflo
 62     all        make signoff, clean    --          --        --        --         --     all built in 2 h 47; stopped, rebuilds
 63     all        make signoff, resumed  +9.02       0         +5.08     0          0      every part PASS in 75 min
 64     both       grade release, clean   +9.02       0         +5.08     --         0      both PASS in run 63's folder
+65     all        make signoff, clean    +9.02       0         +5.08     0          0      4 h 2 min; grade top FAIL on a rebuild
+66     all        make signoff, again    +9.02       0         +5.08     0          0      parts read only; 4 sign-offs PASS
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,

@@ -28,14 +28,18 @@ setup +9.02 ps and hold +5.08 ps, 149.75 mW, with static drop sums of 1.44% on
 VDD and 2.53% on VSS (runs 62 and 63); the tile and release 1.1's top pass in
 the same build, and every project check passes on releases 1.1 and 1.2.
 `signoff run --release` passes on both grade configurations in that build's
-folder (run 64). The clean build ran as two invocations: the first built
-everything from an empty `build/` in 2 hours and 47 minutes and was stopped
-when a part's own make rebuilt two final stages under running sign-offs;
-after a fix, the second ran every sign-off and check part in 75 minutes. In
-the second, the hand-off part rebuilt the grade tile's final stage once more
-(the same database byte for byte) while that tile's sign-off ran, for a cause
-not yet found (see `runs/12-grade-1044.rst`). One invocation of `make -j3
-THREADS=8 signoff` from an empty `build/` has not run since the fix.
+folder (run 64). That clean build ran as two invocations (runs 62 and 63),
+because a part's own make rebuilt final stages under running sign-offs. One
+invocation of `make -j3 THREADS=8 signoff` from an empty `build/` at
+`2f34c17` (run 65) took 4 hours and 2 minutes and passed every part but the
+grade top's sign-off: the hand-off part's make rewrote the grade tile's final
+stage (the same database, with a new date in its GDS) under it, and that
+sign-off failed `levels` and `record` on the rewritten tile. Since `2e449b1`
+the parts' own makes read the built levels and never build one; run 66 ran
+the parts again in run 65's folder with that change, and all four sign-offs
+pass, the grade top at run 63's figures. A single clean invocation that
+passes as a whole has not yet run, so that part of release 1.2 is open (see
+`runs/12-grade-1044.rst`).
 Release 1.2 is tagged `v1.2` on commit `8060f22`, whose sign-off inputs are
 `0e48d15`'s.
 `runs/12-grade-1044.rst` records how the grade was made, and the
@@ -173,7 +177,7 @@ scripts at `/opt/orfs/flow/platforms/asap7`.
 | `make pictures` | draws the layout pictures of each release's tile and top from their GDS |
 | `make bench-crossing` | runs the bench with the register port's crossing checks |
 | `make handoff` | writes and reads back the hand-off views of release 1.2's tile and top, at the grade, under `build/handoff/`; `HANDOFF_RELEASE=1.1` writes release 1.1's under `build/handoff-1.1/` |
-| `make -j3 signoff` | builds releases 1.0, 1.1 and 1.2, runs `signoff` on the tile, release 1.1's top and both levels of the grade, then the own checks on releases 1.1 and 1.2, the floorplan checks, release 1.2's hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build. With `THREADS=8`, from an empty `build/`, the builds took 2 hours and 47 minutes (run 62) and every sign-off and check part 75 minutes (run 63), so one invocation is expected to take about 4 hours; it has not yet run as one invocation since the Makefile fix of run 62 |
+| `make -j3 signoff` | builds releases 1.0, 1.1 and 1.2, runs `signoff` on the tile, release 1.1's top and both levels of the grade, then the own checks on releases 1.1 and 1.2, the floorplan checks, release 1.2's hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build. With `THREADS=8`, one invocation from an empty `build/` took 4 hours and 2 minutes, 2 hours and 45 of them builds (run 65, at `2f34c17`). Each part's own make takes the built levels' files as built and never builds a stage (since `2e449b1`) |
 
 Point `build/` at a scratch folder if you want the build outside the checkout.
 Each stage saves a database under `build/BLOCK/` and is redone only when the

@@ -448,12 +448,66 @@ So the failure of run 65 came from the rewrite, and with the parts' makes
 reading only, every sign-off passes on the clean build's databases. Run 66 is
 not a clean build: it reused run 65's stages.
 
-What is left of the clean build
--------------------------------
+The clean build in one invocation, with the parts' makes reading only (run 67)
+------------------------------------------------------------------------------
 
-- One invocation of ``make -j3 THREADS=8 signoff`` from an empty ``build/``
-  at ``2e449b1`` or later, and the release runs in its folder. Run 65 gives
-  its time: 4 hours and 2 minutes, of which 2 hours and 45 minutes are
-  builds.
-- The cause of the part's rebuild in runs 63 and 65 is not found; commit
-  ``2e449b1`` keeps a part's make from acting on it.
+``make -j3 --debug=b THREADS=8 signoff`` ran in a new clone of commit
+``bb9743b``, whose ``build/`` started empty, beside the locked limits, from
+03:50:04 UTC. It ended at 08:57:00 with ``PASS signoff``, after 18,415 s
+(5 hours and 7 minutes):
+
+    PASS signoff: the tile, release 1.1's top, both levels of the 1044.48 MHz grade, the project's checks on releases 1.1 and 1.2, the floorplans, the hand-off views of release 1.2 and the crossing bench
+
+- Every build stage ran once, in the outer make; the last, the grade's final
+  top, was written at 07:30:46, 3 hours and 41 minutes in. No part's make
+  built a stage: the log shows no stage command after that one, and every
+  part's make started with the five levels' files taken as built.
+- SIGNOFF PASS on ``cgra_tile`` (28 checks) at 05:56, ``cgra_tile_1044``
+  (29) at 06:10, ``cgra_top_eco`` (31) at 08:15 and ``cgra_top_1044`` (31) at
+  08:24, each comparing the lock.
+- The crossing bench (11 runs), the floorplan checks of the five databases,
+  release 1.2's hand-off views and the project's checks on releases 1.1 and
+  1.2 pass.
+- The figures of all four sign-offs equal run 66's, which are run 63's: the
+  grade tile at setup +6.27 ps and hold +1.88 ps, 2.41 mW; the grade top at
+  setup +9.02 ps and hold +5.08 ps, 149.75 mW, of which 129.61 mW in the
+  tiles, 174,819 cells in all levels, drop 13.75 mV. The final DEFs and
+  netlists of the five levels equal run 65's byte for byte.
+- The builds took 3 hours and 41 minutes against run 65's 2 hours and 45 on
+  the same stages, with the same results. The machine ran slower: the tile's
+  detailed route took 9 h 30 min of CPU time (1 h 20 min elapsed) against
+  6 h 21 min (53 min) in run 65, for the same routes and the same
+  violations at each step. The grade top's sign-off took 50 minutes (07:34 to
+  08:24) against 47.
+- The release runs (run 68) started at 08:25, beside the project's checks,
+  which build nothing, so the run's last 31 minutes shared the machine
+  with them.
+
+Release runs in the clean build's folder (run 68)
+-------------------------------------------------
+
+``signoff run --release`` on ``signoff/cgra_tile_1044.toml`` and
+``signoff/cgra_top_1044.toml``, in run 67's folder with their own ``--out``,
+at ``-j 6`` side by side, from 08:25:43, after every stage of run 67 had been
+written. Both pass, the lock, the frozen figures, the goals and the record
+included:
+
+    SIGNOFF PASS cgra_tile_1044: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cgra_top_1044: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's run took 31 minutes (to 08:57:09) and the top's 53 (to 09:18:28).
+No file of the five levels' folders but their floorplan check logs is newer
+than the grade top's final parasitics (07:32:01).
+
+So one ``make signoff`` from a clean checkout at ``bb9743b`` gives SIGNOFF
+PASS on the tile, release 1.1's top and both levels of the grade, with every
+project check passing on releases 1.1 and 1.2, release 1.2's hand-off views
+written and the crossing bench passing, and the release runs pass in its
+folder.
+
+The cause of the part's rebuild in runs 63 and 65 is still not found. On run
+65's folder, the hand-off part's make without ``--assume-old`` was started
+again under a shell that refused any stage command: alone at ``-j3``, alone
+at ``-j1``, and beside the floorplan part's make under one ``-j3`` make, as in
+run 65. None of the three tried to build a stage. Since ``2e449b1`` a part's
+make can't act on it.

@@ -74,6 +74,8 @@ run    level      stage reached          WNS         TNS       hold      overflo
 64     both       grade release, clean   +9.02       0         +5.08     --         0      both PASS in run 63's folder
 65     all        make signoff, clean    +9.02       0         +5.08     0          0      4 h 2 min; grade top FAIL on a rebuild
 66     all        make signoff, again    +9.02       0         +5.08     0          0      parts read only; 4 sign-offs PASS
+67     all        make signoff, clean    +9.02       0         +5.08     0          0      every part PASS; 5 h 7 min
+68     both       grade release, clean   +9.02       0         +5.08     --         0      both PASS in run 67's folder
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,

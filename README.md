@@ -22,26 +22,21 @@ every flat tile-to-tile group meet (run 51). The grade is a timing ECO on
 release 1.1's routed databases. `make cgra_tile_1044` swaps 13 of the tile's
 cells to their SLVT twins in place, which moves nothing and routes no net
 again, and `make cgra_top_1044` runs the same stages on the top, which needed
-no change. A clean build of commit `0e48d15` gives SIGNOFF PASS on the grade's
-tile at setup +6.27 ps and hold +1.88 ps, 2.41 mW, and on the grade's top at
-setup +9.02 ps and hold +5.08 ps, 149.75 mW, with static drop sums of 1.44% on
-VDD and 2.53% on VSS (runs 62 and 63); the tile and release 1.1's top pass in
-the same build, and every project check passes on releases 1.1 and 1.2.
-`signoff run --release` passes on both grade configurations in that build's
-folder (run 64). That clean build ran as two invocations (runs 62 and 63),
-because a part's own make rebuilt final stages under running sign-offs. One
-invocation of `make -j3 THREADS=8 signoff` from an empty `build/` at
-`2f34c17` (run 65) took 4 hours and 2 minutes and passed every part but the
-grade top's sign-off: the hand-off part's make rewrote the grade tile's final
-stage (the same database, with a new date in its GDS) under it, and that
-sign-off failed `levels` and `record` on the rewritten tile. Since `2e449b1`
-the parts' own makes read the built levels and never build one; run 66 ran
-the parts again in run 65's folder with that change, and all four sign-offs
-pass, the grade top at run 63's figures. A single clean invocation that
-passes as a whole has not yet run, so that part of release 1.2 is open (see
-`runs/12-grade-1044.rst`).
-Release 1.2 is tagged `v1.2` on commit `8060f22`, whose sign-off inputs are
-`0e48d15`'s.
+no change. One invocation of `make -j3 THREADS=8 signoff` from an empty
+`build/` at commit `bb9743b` (run 67) gives SIGNOFF PASS on the grade's tile at
+setup +6.27 ps and hold +1.88 ps, 2.41 mW, and on the grade's top at setup
++9.02 ps and hold +5.08 ps, 149.75 mW, with static drop sums of 1.44% on VDD
+and 2.53% on VSS. The tile and release 1.1's top pass in the same run, every
+project check passes on releases 1.1 and 1.2, and so do the floorplan checks,
+release 1.2's hand-off views and the crossing bench. `signoff run --release`
+passes on both grade configurations in that run's folder (run 68). These
+figures equal those of the earlier clean build in two invocations (runs 62 to
+64), whose second invocation was needed because a part's own make rebuilt
+final stages under running sign-offs; since `2e449b1` the parts' makes read
+the built levels and never build one (see `runs/12-grade-1044.rst`).
+Release 1.2 is tagged `v1.2` on the commit that records runs 67 and 68,
+whose build and sign-off inputs are `bb9743b`'s; the design's inputs are
+unchanged since `0e48d15`.
 `runs/12-grade-1044.rst` records how the grade was made, and the
 specification derives its constraints. `signoff/pending` is empty, and no
 sign-off target is open.
@@ -93,21 +88,21 @@ the final databases.
 Every other target of the specification stays as the release 1.1 table below
 gives it, and the figures that the grade leaves unchanged (outlines, channels,
 facing pins, layers, throughput, latencies and size) are those of that table,
-measured again on release 1.2 in runs 59 and 63 where a check gives them.
+measured again on release 1.2 in runs 59, 63 and 67 where a check gives them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 957.414 ps at SS | setup +6.27 ps, hold +1.88 ps (sign-off, every mode and corner) | 63, 64 |
-| compute clock, top | 957.414 ps at SS | setup +9.02 ps, hold +5.08 ps (sign-off, every mode and corner) | 63, 64 |
-| tile-to-tile and feedthrough paths | met at SS and FF | setup +34.4 ps (links), hold +54.3 ps worst, flat, no endpoint negative in any group | 63, `make check-flat-timing` |
-| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 63 |
-| insertion delay | at most 595 ps | 415.2 ps at SS, flat | 63 |
-| tile-pin arrival spread | within 10 ps | 3.7 ps at SS on extracted wires | 63 |
-| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 63, `make check-port-skew` |
-| SLVT share | at most 25% at each level | tile 0.06% (13 of 22,030 cells), top 0.02% | 63, `make check-vt-share` |
-| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.34% | 63, `make check-hold-share` |
-| static IR drop | 3% in all (0.8% tile, 2.2% top at the grade) | tile VDD 0.38%, VSS 0.56%; top VDD 1.06%, VSS 1.96%; sum 1.44% on VDD, 2.53% on VSS | 63, `make check-ir-sum` |
-| power of the workload | no limit | tile 2.41 mW, top 149.75 mW at TT | 63 |
+| compute clock, tile | 957.414 ps at SS | setup +6.27 ps, hold +1.88 ps (sign-off, every mode and corner) | 67, 68 |
+| compute clock, top | 957.414 ps at SS | setup +9.02 ps, hold +5.08 ps (sign-off, every mode and corner) | 67, 68 |
+| tile-to-tile and feedthrough paths | met at SS and FF | setup +34.4 ps (links), hold +54.3 ps worst, flat, no endpoint negative in any group | 67, `make check-flat-timing` |
+| skew across the array | at most 100 ps | 58.7 ps at SS, flat | 67 |
+| insertion delay | at most 595 ps | 415.2 ps at SS, flat | 67 |
+| tile-pin arrival spread | within 10 ps | 3.7 ps at SS on extracted wires | 67 |
+| link and feedthrough register skew | within 20 ps | 13.9 ps at SS, 11.3 ps at FF, 307 registers | 67, `make check-port-skew` |
+| SLVT share | at most 25% at each level | tile 0.06% (13 of 22,030 cells), top 0.02% | 67, `make check-vt-share` |
+| hold buffers | under 8% of tile area, 10% at the top | tile 2.47%, top 4.34% | 67, `make check-hold-share` |
+| static IR drop | 3% in all (0.8% tile, 2.2% top at the grade) | tile VDD 0.38%, VSS 0.56%; top VDD 1.06%, VSS 1.96%; sum 1.44% on VDD, 2.53% on VSS | 67, `make check-ir-sum` |
+| power of the workload | no limit | tile 2.41 mW, top 149.75 mW at TT | 67 |
 
 ### Release 1.1 at 983.04 MHz
 
@@ -177,7 +172,7 @@ scripts at `/opt/orfs/flow/platforms/asap7`.
 | `make pictures` | draws the layout pictures of each release's tile and top from their GDS |
 | `make bench-crossing` | runs the bench with the register port's crossing checks |
 | `make handoff` | writes and reads back the hand-off views of release 1.2's tile and top, at the grade, under `build/handoff/`; `HANDOFF_RELEASE=1.1` writes release 1.1's under `build/handoff-1.1/` |
-| `make -j3 signoff` | builds releases 1.0, 1.1 and 1.2, runs `signoff` on the tile, release 1.1's top and both levels of the grade, then the own checks on releases 1.1 and 1.2, the floorplan checks, release 1.2's hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build. With `THREADS=8`, one invocation from an empty `build/` took 4 hours and 2 minutes, 2 hours and 45 of them builds (run 65, at `2f34c17`). Each part's own make takes the built levels' files as built and never builds a stage (since `2e449b1`) |
+| `make -j3 signoff` | builds releases 1.0, 1.1 and 1.2, runs `signoff` on the tile, release 1.1's top and both levels of the grade, then the own checks on releases 1.1 and 1.2, the floorplan checks, release 1.2's hand-off views and the crossing bench; `-j3` runs each sign-off beside the next build. With `THREADS=8`, one invocation from an empty `build/` took 5 hours and 7 minutes, 3 hours and 41 of them builds (run 67, at `bb9743b`, with the release runs beside its last 31 minutes), and 4 hours and 2 minutes, 2 hours and 45 of them builds, in run 65 on the same stages, when the machine ran faster (run 67's tile route took 1.5 times run 65's CPU time for the same routes). Each part's own make takes the built levels' files as built and never builds a stage (since `2e449b1`) |
 
 Point `build/` at a scratch folder if you want the build outside the checkout.
 Each stage saves a database under `build/BLOCK/` and is redone only when the

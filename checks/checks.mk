@@ -230,7 +230,7 @@ $(BUILD)/cgra_tile_recovery/check_floorplan.log: $(BUILD)/cgra_tile_recovery/6_f
 BAD_DIR := $(CHECKS_DIR)/bad
 expect_failure = if $(1); then echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi
 
-checks-bad: check-pin-report-bad check-vt-share-bad check-hold-share-bad check-four-state-bad check-scan-shift-bad check-scan-en-protocol-bad check-flat-timing-bad check-port-skew-bad check-ir-sum-bad check-floorplan-bad handoff-readback-bad check-power-survey-bad
+checks-bad: check-pin-report-bad check-vt-share-bad check-hold-share-bad check-four-state-bad check-scan-shift-bad check-scan-en-protocol-bad check-flat-timing-bad check-port-skew-bad check-ir-sum-bad check-floorplan-bad handoff-readback-bad check-power-survey-bad check-buffer-power-bad
 
 check-pin-report-bad:
 	$(call copy_db,cgra_top,$(TOP_PLACED_DB),$(BAD_DIR)/pin_top.odb)
@@ -374,6 +374,24 @@ recovery-count:
 	TILE_DIR=$(BUILD)/cgra_tile_1044 SETUP=flow/cgra_top_recovery/setup.tcl REPORT=$(BUILD)/power_survey/count/cgra_top.txt \
 	    $(CHECK_OPENROAD) flow/lib/recovery_count.tcl > $(BUILD)/power_survey/count/cgra_top.log 2>&1
 	cat $(BUILD)/power_survey/count/cgra_tile.txt $(BUILD)/power_survey/count/cgra_top.txt
+
+# The most that the buffer lever's candidates (recovery-count's lists) could give back, from the power
+# reports of the sign-off runs that BUFFER_POWER names, tile then top (runs/13-power-recovery.rst)
+BUFFER_POWER ?= cgra_tile_recovery cgra_top_recovery
+.PHONY: buffer-power check-buffer-power-bad
+buffer-power:
+	set -e; for pair in cgra_tile:$(word 1,$(BUFFER_POWER)) cgra_top:$(word 2,$(BUFFER_POWER)); do \
+	    $(PYTHON) checks/buffer_power.py --level $${pair#*:} --candidates $(BUILD)/power_survey/count/$${pair%%:*}.buffers.tsv \
+	        --instances $(BUILD)/signoff/$${pair#*:}/power/instances.tsv; \
+	done
+
+# buffer_power.py fails on a candidate that the power report does not have
+check-buffer-power-bad:
+	@mkdir -p $(BAD_DIR)
+	test -s $(BUILD)/power_survey/count/cgra_tile.buffers.tsv || { echo "FAIL check-buffer-power-bad: run make recovery-count first"; exit 1; }
+	{ cat $(BUILD)/power_survey/count/cgra_tile.buffers.tsv; printf 'no_such_buffer\tBUFx2_ASAP7_75t_R\n'; } > $(BAD_DIR)/buffers.tsv
+	$(call expect_failure,$(PYTHON) checks/buffer_power.py --level bad --candidates $(BAD_DIR)/buffers.tsv \
+	    --instances $(BUILD)/signoff/$(word 1,$(BUFFER_POWER))/power/instances.tsv)
 
 # The survey fails when an instance has no class: a class file with its first line cut
 check-power-survey-bad:

@@ -3,7 +3,8 @@
 # Loads the level as the recovery's Vt session does (SETUP names the recovery's settings), on the
 # release's database and extracted wires, and counts the standard cells off the clock network whose
 # every signal pin has at least the setup margin at SS and the hold margin at FF, by lever: a higher-Vt
-# twin, a smaller drive, and buffers that the buffer lever may remove. Writes REPORT; changes nothing.
+# twin, a smaller drive, and buffers that the buffer lever may remove. Writes REPORT, and the buffer
+# candidates to REPORT's name with .buffers.tsv in place of its extension; changes nothing.
 source $::env(SETUP)
 source [file dirname [info script]]/load.tcl
 if {[llength [info procs macro_liberty_files]]} {
@@ -56,8 +57,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set buffers [llength [recovery_buffer_candidates $recovery_max_fanout]]
-dict set counts buffers $buffers
+set buffer_candidates [recovery_buffer_candidates $recovery_max_fanout]
+dict set counts buffers [llength $buffer_candidates]
+
+# The buffer candidates, instance and master, for checks/buffer_power.py
+set file [open [file rootname $::env(REPORT)].buffers.tsv w]
+foreach inst $buffer_candidates {
+    puts $file "[$inst getName]\t[[$inst getMaster] getName]"
+}
+close $file
 
 set file [open $::env(REPORT) w]
 set text [format "Standard cells (no taps, fill or decaps): %d

@@ -361,6 +361,33 @@ on from attempt 1, the best signed-off database; attempts 2 and 3 were not
 routed or signed off, since 1.5 uW does not justify a 5 ps margin in place of
 10 ps.
 
+The buffer lever's bound (run 81)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer lever did not run (step 2). Run 81 bounds what it could have given
+back, without routing it: ``make recovery-count`` writes the buffer candidates
+of release 1.2's final tile and top (107 and 247, as in step 1), and ``make
+buffer-power`` (``checks/buffer_power.py``) sums their internal, switching and
+leakage power from the power reports of runs 71 and 76. A removed buffer saves
+at most its internal and leakage power and its input pin's share of the
+switching; the wire that it drove stays. The total, which counts the switching
+of the whole output net, is therefore an upper bound:
+
+=====  ==========  ===========  ===========================  ==========  ========  ============
+level  candidates  internal mW  switching of output nets mW  leakage mW  total mW  gap to 5% mW
+=====  ==========  ===========  ===========================  ==========  ========  ============
+tile   107         0.00089      0.00050                      0.000014    0.00140   0.0514
+top    247         0.05683      0.04313                      0.000019    0.09997   0.2327
+=====  ==========  ===========  ===========================  ==========  ========  ============
+
+Removing every candidate would leave the tile at 2.92% and the top's own cells
+at 4.34% below release 1.2, with the Vt lever's figures of runs 71 and 76. The
+buffer lever, on the buffers that it may test, therefore cannot close either
+gap, and neither can the two levers together (the Vt bound of 3.96% plus 0.06%
+in the tile, 3.92% plus 0.50% at the top). The buffers outside the candidates
+drive longer nets, where slew binds (step 1). ``make check-buffer-power-bad`` adds a candidate that the power
+report does not have and sees the script fail.
+
 Step 5: release 1.3's project checks (run 77)
 ---------------------------------------------
 
@@ -426,4 +453,5 @@ What is left
   recovery's code changed between the tile's run (70) and the top's (75): the
   clean build runs the tile with the slew test and the reference cells kept
   by their database names, and its Vt moves may differ by a few cells.
-- The buffer lever, outside the incremental global route.
+- The buffer lever, outside the incremental global route. Run 81 bounds what
+  it could give: 1.4 uW in the tile and 0.10 mW at the top.

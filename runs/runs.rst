@@ -87,6 +87,7 @@ run    level      stage reached          WNS         TNS       hold      overflo
 77     both       checks on 1.3          --          --        --        --         --     every check PASS; floorplan, hand-off
 78     both       attempts 2 and 3       --          --        --        --         --     tile 2.89%, 2.93%; top 3.85%, 3.84%
 79     both       power survey, 1.3      --          --        --        --         --     class sums equal the check's
+81     both       buffer lever bound     --          --        --        --         --     at most 1.4 uW tile, 0.10 mW top
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,

@@ -408,26 +408,70 @@ and read back) and the layout pictures:
 - drop sum: tile VDD 0.38%, VSS 0.56%; top VDD 1.05%, VSS 1.96%; 1.44% on VDD and 2.52% on VSS, within 3%;
 - floorplan checks of both levels and ``make handoff`` pass.
 
+Release 1.3's clean build (runs 80, 82, 83 and 84)
+--------------------------------------------------
+
+- Run 80: ``make -j3 --debug=b THREADS=8 signoff`` in a fresh clone of commit
+  7694e3d whose ``build/`` started empty, in one invocation: it built
+  releases 1.0, 1.1, 1.2 and 1.3 (each ECO starts from the release before),
+  ran ``signoff`` on release 1.3's tile and top, every project check on
+  release 1.3 (``checks_13``), the floorplan checks, release 1.3's hand-off
+  views and the crossing bench. It ended with rc 0 after 12,275 s (3 hours
+  25 minutes), from 16:07 to 19:32 UTC; release 1.2's, with four sign-offs,
+  took 5 hours 7 minutes (run 67). ``make signoff`` counts a sign-off as a
+  passed part when its command exits 0, which SIGNOFF OPEN does; the
+  verdicts are these:
+
+  - tile: SIGNOFF OPEN, 28 passed, open: goals (``power_mw`` 2.3371 mW against
+    at most 2.2858); setup +6.44 ps, hold +7.35 ps, 17,313 cells resized
+    (each a Vt twin), none added, removed or moved, no net rerouted.
+  - top: SIGNOFF OPEN, 29 passed, open: levels (the tile's OPEN verdict) and
+    goals (``own_power_mw`` 19.374 mW against at most 19.141); setup
+    +10.06 ps, hold +12.06 ps, 25,739 cells resized.
+  - project checks on release 1.3: all pass, with the figures of run 77 to
+    the tenth of a ps and the hundredth of a percent: flat setup +27.4 ps
+    (links) and hold +69.5 ps worst, skew 58.6 ps, insertion 415.1 ps,
+    register skew 14.1 ps at SS and 11.4 ps at FF, drop sum 1.44% on VDD and
+    2.52% on VSS, SLVT 0.05% and 0.01%, hold buffers 2.47% and 4.34%, the
+    pin report, four-state and scan shift (4 tile chains of 1,117; 5 top
+    chains). The flow gives the tile-pin arrival spread as 3.7 ps at SS.
+
+  The Vt lever moved 17,313 tile cells here against 17,246 in run 70, which
+  ran older code (step 2); the top's moves equal run 75's (25,742 steps on
+  25,739 cells). The tile's power is 0.1 uW below run 71's.
+- Run 82: ``signoff run --release`` on both configurations in run 80's
+  folder, each with its own ``--out``. Tile: SIGNOFF FAIL, 28 passed, failed:
+  goals (the power goal alone), 916 s. Top: SIGNOFF FAIL, 29 passed, failed:
+  levels and goals (the own-power goal and the tile's verdict), 1,816 s. A
+  release run allows nothing open, so the pending target fails it; no other
+  item failed.
+- Run 83: ``make power-survey POWER_SURVEY="cgra_tile_recovery
+  cgra_top_recovery"`` on run 80's sign-off folders (table below).
+- Run 84: ``signoff run --record`` on both configurations in run 80's folder,
+  which wrote their figures to ``runs/signoff.csv``.
+- ``make pictures`` drew ``runs/pictures/cgra_tile_recovery.png`` and
+  ``cgra_top_recovery.png`` from run 80's GDS.
+
 Before and after
 ----------------
 
-Release 1.2 from its clean build (runs 67 and 69), release 1.3 from the
-development build (runs 71, 76, 77 and 79). Power is the workload's at TT, mW;
-timing is sign-off's at every mode and corner, ps.
+Release 1.2 from its clean build (runs 67 and 69), release 1.3 from its clean
+build (runs 80 and 83). Power is the workload's at TT, mW; timing is
+sign-off's at every mode and corner, ps.
 
 ==================================  ==============  ==============  ==============  ==============
 figure                              tile 1.2        tile 1.3        top 1.2         top 1.3
 ==================================  ==============  ==============  ==============  ==============
-power of the level                  2.4061          2.3372          149.7534        148.4248
+power of the level                  2.4061          2.3371          149.7534        148.4239
 SRAMs (Liberty and fixed share)     --              --              110.356         110.354
-tiles (8 x the tile's power)        --              --              19.249          18.698
-own cells                           2.4061          2.3372          20.1483         19.3736
+tiles (8 x the tile's power)        --              --              19.249          18.697
+own cells                           2.4061          2.3371          20.1483         19.3736
 clock network                       1.1402          1.1366          4.6923          4.6481
 registers                           1.0331          0.9951          9.8618          9.4756
-gates                               0.2329          0.2055          5.5942          5.2499
+gates                               0.2329          0.2054          5.5942          5.2499
 own leakage at TT                   0.0391          0.0127          0.0363          0.0057
-own leakage at SS and 100 C         0.2851          0.1005          0.3066          0.0631
-setup WNS                           +6.27           +6.50           +9.02           +10.06
+own leakage at SS and 100 C         0.2851          0.0992          0.3066          0.0631
+setup WNS                           +6.27           +6.44           +9.02           +10.06
 setup TNS                           0               0               0               0
 hold                                +1.88           +7.35           +5.08           +12.06
 router and DRC markers              0               0               0               0
@@ -437,21 +481,19 @@ SLVT share, %                       0.06            0.05            0.02        
 hold-buffer share of area, %        2.47            2.47            4.34            4.34
 ==================================  ==============  ==============  ==============  ==============
 
-Run 79 is ``make power-survey POWER_SURVEY="cgra_tile_recovery
-cgra_top_recovery"`` on runs 71 and 76, whose class sums equal the power
-check's figures. No cell changed its size, so the area is release 1.2's; the
+Run 83 is ``make power-survey POWER_SURVEY="cgra_tile_recovery
+cgra_top_recovery"`` on run 80's sign-off folders, whose class sums equal the
+power check's figures (run 79 did the same on runs 71 and 76 of the
+development build: tile 2.3372 mW, leakage at SS 0.1005 mW). No cell changed its size, so the area is release 1.2's; the
 SLVT cells that moved to LVT lower the SLVT share.
 
 What is left
 ------------
 
-- Release 1.3's clean build: one ``make -j3 THREADS=8 signoff`` from an empty
-  ``build/``, which builds releases 1.0 to 1.3 and signs off release 1.3 alone
-  (release 1.2's, with four sign-offs, took 5 hours 7 minutes in run 67), then
-  ``signoff run --release`` on both configurations in that build's folder and
-  the tag. The figures above come from the development folder, where the
-  recovery's code changed between the tile's run (70) and the top's (75): the
-  clean build runs the tile with the slew test and the reference cells kept
-  by their database names, and its Vt moves may differ by a few cells.
+- The recovery's target of 5% less power at each level, on
+  ``signoff/pending`` with its cause (step 4 and run 81), and the top's
+  ``levels`` item, which follows the tile's. Release 1.3 is therefore not
+  signed off: its sign-offs are OPEN and its release runs FAIL on these items
+  alone (run 82).
 - The buffer lever, outside the incremental global route. Run 81 bounds what
   it could give: 1.4 uW in the tile and 0.10 mW at the top.

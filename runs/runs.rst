@@ -87,7 +87,11 @@ run    level      stage reached          WNS         TNS       hold      overflo
 77     both       checks on 1.3          --          --        --        --         --     every check PASS; floorplan, hand-off
 78     both       attempts 2 and 3       --          --        --        --         --     tile 2.89%, 2.93%; top 3.85%, 3.84%
 79     both       power survey, 1.3      --          --        --        --         --     class sums equal the check's
+80     all        make signoff, clean    +10.06      0         +12.06    0          0      3 h 25 min; both levels OPEN on power
 81     both       buffer lever bound     --          --        --        --         --     at most 1.4 uW tile, 0.10 mW top
+82     both       recovery release       +10.06      0         +12.06    --         0      FAIL on the power goals alone
+83     both       power survey, 1.3      --          --        --        --         --     tile 2.3371 mW; leakage SS 0.099 mW
+84     both       sign-off --record      +10.06      0         +12.06    --         0      figures of run 80 in signoff.csv
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,

@@ -48,8 +48,8 @@ cgra_tile_recovery,excepted_endpoints,0
 cgra_tile_recovery,exceptions,3
 cgra_tile_recovery,hold_slack_ns,0.00735
 cgra_tile_recovery,period_ns,0.957414
-cgra_tile_recovery,power_mw,2.3372
-cgra_tile_recovery,setup_slack_ns,0.006499
+cgra_tile_recovery,power_mw,2.33708
+cgra_tile_recovery,setup_slack_ns,0.006437
 cgra_tile_recovery,synth_cells,20050
 cgra_tile_recovery,timed_endpoints,18850
 cgra_tile_recovery,wire_length_um,144129
@@ -125,7 +125,7 @@ cgra_top_recovery,hold_slack_ns,0.012062
 cgra_top_recovery,max_delays_ns,10.9574
 cgra_top_recovery,own_power_mw,19.3736
 cgra_top_recovery,period_ns,0.957414
-cgra_top_recovery,power_mw,148.425
+cgra_top_recovery,power_mw,148.424
 cgra_top_recovery,setup_slack_ns,0.010064
 cgra_top_recovery,synth_cells,26508
 cgra_top_recovery,timed_endpoints,30806

@@ -11,8 +11,10 @@
 #    internal, switching and leakage power. The sums must equal the check's clock_, sequential_ and
 #    combinational_power_mw within 0.1%, or the script fails.
 #  - Leakage of the own cells at SS (0.63 V, 100 C), from CLASSES.
-#  - Upper bounds of the Vt lever on the workload at TT, with no timing test: every register, and then
-#    every combinational cell too, one Vt step up (SLVT to LVT, LVT to RVT).
+#  - Upper bounds of the Vt lever on the workload at TT, with no timing test: every register, then
+#    every combinational cell too, then every cell of the clock network too (which release 1.3's
+#    recovery leaves alone; the last line shows what a recovery that touched the tree could give at
+#    most), each one Vt step up (SLVT to LVT, LVT to RVT).
 # Writes REPORT. It judges nothing but its own sums; runs/13-power-recovery.rst records what it gave.
 #
 # Environment: SIGNOFF_DIR, CLASSES, REPORT, PLATFORM_DIR, and for a top TILE_POWER_MW and MACRO_MW (pairs
@@ -202,7 +204,7 @@ proc vt_up {inst} {
 set block [ord::get_db_block]
 say ""
 say "Upper bounds on the workload at TT, every cell of a class one Vt step up, no timing test, mW"
-foreach step {sequential combinational} {
+foreach step {sequential combinational clock} {
     set count 0
     foreach entry $classes {
         lassign $entry inst cell class

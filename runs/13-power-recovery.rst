@@ -388,6 +388,36 @@ in the tile, 3.92% plus 0.50% at the top). The buffers outside the candidates
 drive longer nets, where slew binds (step 1). ``make check-buffer-power-bad`` adds a candidate that the power
 report does not have and sees the script fail.
 
+What the clock network could give (run 85)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survey's bounds now take a third step: every cell of the clock network
+one Vt step up as well, with no timing test. Run 85 is ``make power-survey
+POWER_SURVEY="cgra_tile_recovery cgra_top_recovery"`` with that script, on
+run 80's sign-off folders (own cells on the workload at TT, mW, each step
+adding to the one before):
+
+==========================  ======================  ========================
+step                        tile: cells, own power  top: cells, own power
+==========================  ======================  ========================
+run 80, as signed off       --, 2.3371              --, 19.3736
++ every register up         399, 2.3146             49, 19.3689
++ every gate up             1,574, 2.3108           495, 19.3607
++ every clock cell up       845, 2.2573             449, 19.1709
+target (5% below 1.2)       2.2858                  19.1409
+==========================  ======================  ========================
+
+- The tile: the clock network's cells one step up give 0.0535 mW on their
+  own, which would bring run 80's tile to about 2.2836 mW, 5.1% below release
+  1.2, just past the target. It would slow the tile's tree, whose insertion
+  delay, skew and tile-pin arrival the top's balance and the grade's flat
+  figures rest on; release 1.3 keeps the tree, as its scope says.
+- The top: even with every cell of its own one step up, the clock network
+  included, the estimate is 19.1709 mW, 4.85% below release 1.2, short of
+  19.1409. Only with the buffer lever's bound added as well (at most
+  0.10 mW, run 81, which counts every candidate as removed) would the
+  estimate pass the target.
+
 Step 5: release 1.3's project checks (run 77)
 ---------------------------------------------
 
@@ -497,3 +527,6 @@ What is left
   alone (run 82).
 - The buffer lever, outside the incremental global route. Run 81 bounds what
   it could give: 1.4 uW in the tile and 0.10 mW at the top.
+- A recovery of the clock network's Vt would meet the tile's target by
+  estimate (run 85), at the cost of the tree's timing that the grade rests
+  on; it is outside release 1.3's scope.

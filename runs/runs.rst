@@ -92,6 +92,7 @@ run    level      stage reached          WNS         TNS       hold      overflo
 82     both       recovery release       +10.06      0         +12.06    --         0      FAIL on the power goals alone
 83     both       power survey, 1.3      --          --        --        --         --     tile 2.3371 mW; leakage SS 0.099 mW
 84     both       sign-off --record      +10.06      0         +12.06    --         0      figures of run 80 in signoff.csv
+85     both       power survey, clock    --          --        --        --         --     clock Vt up: tile 2.2573, top 19.1709 mW
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,

@@ -18,12 +18,13 @@ busy.
 **Release 1.3 is the power recovery at the 1,044.48 MHz grade** (tag `v1.3`).
 Run 80 built it from commit 7694e3d; the commits after it, up to the tag,
 change only the records and pictures under `runs/`, the integration notes,
-this README, the reasons in `signoff/pending` and the buffer survey (`make
-buffer-power`). It is an ECO on release 1.2's routed tile and top, with
-release 1.1's function and release 1.2's constraints and locked limits. Cells
-with setup slack to spare move to a higher Vt in place (LVT to RVT, SLVT to
-LVT), so no cell moves and no net is routed again; the ports, pins, outlines,
-grid, clock tree, abstract and scan chains stay as they are.
+this README, the reasons in `signoff/pending` and the power and buffer surveys
+(`make power-survey`, `make buffer-power`). It is an ECO on release 1.2's
+routed tile and top, with release 1.1's function and release 1.2's constraints
+and locked limits. Cells with setup slack to spare move to a higher Vt in
+place (LVT to RVT, SLVT to LVT), so no cell moves and no net is routed again;
+the ports, pins, outlines, grid, clock tree, abstract and scan chains stay as
+they are.
 
 One `make -j3 THREADS=8 signoff` from an empty `build/` built releases 1.0 to
 1.3 and signed off release 1.3 in 3 hours 25 minutes (run 80). `make
@@ -106,8 +107,10 @@ releases stand, and their tags rebuild and sign them off.
   level, and the top's `levels` item, which follows the tile's open goal. The
   clock network, which the release keeps, takes 49% of the recovered tile's
   power and 24% of the top's own; three attempts on the tile reach 2.86% to
-  2.93%, against a bound of 3.96% (`runs/13-power-recovery.rst`, step 4).
-  Release 1.3 is therefore not signed off: its sign-offs are OPEN and its
+  2.93%, against a bound of 3.96% (`runs/13-power-recovery.rst`, step 4). By
+  estimate, one Vt step on the clock network's cells would meet the tile's
+  target (2.2836 mW) but not the top's (4.85% with every own cell moved; run
+  85). Release 1.3 is therefore not signed off: its sign-offs are OPEN and its
   release runs (run 82) FAIL on these items alone.
 - Open: the recovery's buffer lever, which stopped the incremental global
   route with GRT-0703, and is off. Its candidates carry at most 1.4 uW in the

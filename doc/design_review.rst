@@ -239,16 +239,20 @@ does not meet its target.
      - The ``clk`` side keeps an acknowledge given before the reset until the
        request falls and never repeats that access. An access acknowledged
        after the reset was performed once, on the reset state. ``rst_n`` lasts
-       at least 22 ``clk`` cycles, so every acknowledge given before the reset
-       reaches ``cfg_ack`` while ``rst_n`` is still low.
-     - ``+test=reset_clk`` (``rst_n`` at its minimum length in each clock
+       at least 22 ``clk`` cycles (23 at the grade's period), so every
+       acknowledge given before the reset reaches ``cfg_ack`` while ``rst_n``
+       is still low.
+     - ``+test=reset_clk`` (``rst_n`` at its minimum length, 22 ``clk``
+       cycles at 983.04 MHz and 23 at the grade's 957.414 ps, in each clock
        cycle of a register write, every second cycle of a read and every third
        cycle of an odd bank write), ``make bench-crossing``
        (on every run, the request words held while the request is 1, the
        read data held while the acknowledge is 1, and ``cfg_rdata`` taken
        only from an acknowledge that rose after its own request)
-     - ``+test=reset_clk`` passes in runs 27 and 29. ``make bench-crossing``
-       passes its 11 runs in the release pass (``runs/08-release-pass.rst``).
+     - ``+test=reset_clk`` passes in runs 27 and 29, and at each period's
+       minimum on the RTL and the netlists of every configuration in run 87
+       (``runs/14-bench-resets.rst``). ``make bench-crossing`` passes its 11
+       runs in the release pass (``runs/08-release-pass.rst``).
    * - R18
      - At 16 contexts a tile has about 4,340 flops, so its 4 chains hold about
        1,080 flops each instead of the planned 700. A column's chain then has

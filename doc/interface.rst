@@ -662,4 +662,8 @@ state if the front end's request was still up when ``rst_n`` ended, or not at
 all. You repeat it after both resets have ended.
 
 The first access after either reset ends is served normally. Each reset must
-be held for at least the minimum length that the specification gives.
+be held for at least the minimum length that the specification gives. The
+testbench holds each reset for exactly that minimum, ``rst_n`` for 22 ``clk``
+cycles in its runs at 983.04 MHz and 23 in its runs at the grade's 957.414 ps,
+with ``cfg_clk`` at 200 MHz while the reset is low, and ``cfg_rst_n`` for 4
+``cfg_clk`` cycles.

@@ -555,6 +555,19 @@ rounds up to 22 ``clk`` cycles. This also covers the port term. ``cfg_rst_n``
 must be held low for the sum of its terms, 4 ``cfg_clk`` cycles. These figures
 change with the pipeline depths named above.
 
+The testbench holds each reset for exactly this minimum. It derives the length
+of ``rst_n`` from the periods of the run, 2 ``clk`` cycles plus 4 ``cfg_clk``
+cycles rounded up to whole ``clk`` cycles, and runs ``cfg_clk`` at 200 MHz
+while either reset is low. ``rst_n`` is therefore 22 ``clk`` cycles in the runs
+at 983.04 MHz and 23 in the runs at the speed grade's 957.414 ps (see the
+section on the grade). Its reset tests, each reset alone, both together, from
+a random start state in mid-traffic and in each cycle of a register-port
+transfer, run at 983.04 MHz in the configurations of releases 1.0 and 1.1 and
+at 957.414 ps in those of releases 1.2 and 1.3. The bench drives the register
+port's inputs, as it drives the resets, a quarter of a ``cfg_clk`` period after
+an edge, and reads ``cfg_ack`` and ``cfg_rdata`` there, so that Verilator and
+Icarus Verilog count an access in the same cycles.
+
 Clocks and constraints
 ======================
 
@@ -957,10 +970,9 @@ do not depend on the period, so the hold budgets of 30 ps and 38 ps stand.
 
 The minimum length of ``rst_n`` keeps its terms, 2 ``clk`` cycles plus 4
 ``cfg_clk`` cycles: 2 x 0.957 + 4 x 5 = 21.91 ns, 22.9 cycles of ``clk`` at the
-grade, which rounds up to 23 ``clk`` cycles instead of 22. The frozen bench
-holds ``rst_n`` for 22 cycles at either period (21.06 ns at the grade), and its
-reset runs pass at the grade's period, so the bench shows the shorter reset
-working but does not run the grade's minimum itself.
+grade, which rounds up to 23 ``clk`` cycles instead of 22. The bench derives
+the count from the period of each run, so its reset tests hold ``rst_n`` for
+23 cycles at the grade's period.
 The stream ports keep 410 ps, which leaves 957 - 410 - 30 = 517 ps inside the
 top.
 

@@ -21,3 +21,19 @@ CROSSING_OUT ?= build/bench-crossing
 
 bench-crossing:
 	OUT=$(CROSSING_OUT) bash tests/bench/crossing.sh
+
+# Count the cycles of the first register accesses in Verilator and in Icarus Verilog, which must agree
+BENCH_ACCESS_OUT ?= build/bench-access
+
+.PHONY: bench-access-cycles bench-access-cycles-bad
+bench-access-cycles:
+	OUT=$(BENCH_ACCESS_OUT) bash tests/bench/access_cycles.sh
+
+# The counts differ when the bench drives the register port at the cfg_clk edge itself: a copy of the bench
+# whose cfg_step has lost its quarter-period wait
+bench-access-cycles-bad:
+	@mkdir -p $(BENCH_ACCESS_OUT)-bad
+	sed '/task automatic cfg_step/,/endtask/{/#(cfg_period \/ 4.0);/d}' tests/bench/cgra_top_bench.sv > $(BENCH_ACCESS_OUT)-bad/cgra_top_bench.sv
+	@if cmp -s tests/bench/cgra_top_bench.sv $(BENCH_ACCESS_OUT)-bad/cgra_top_bench.sv; then echo "FAIL $@: the copy is not altered"; exit 1; fi
+	@if OUT=$(BENCH_ACCESS_OUT)-bad/run BENCH=$(BENCH_ACCESS_OUT)-bad/cgra_top_bench.sv bash tests/bench/access_cycles.sh; then \
+	    echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi

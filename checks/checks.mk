@@ -57,10 +57,13 @@ CHECK_TARGETS := check-pin-report check-vt-share check-hold-share check-four-sta
 .PHONY: check-pin-report-bad check-vt-share-bad check-hold-share-bad check-four-state-bad check-scan-shift-bad check-flat-timing-bad check-port-skew-bad check-ir-sum-bad check-floorplan-bad checks-bad
 
 # Run every check, each to its end, and fail if any failed
+# Each check's result is written to result_NAME in the checks folder, for make signoff's summary.
 checks:
-	@failed=""; \
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/result_*; \
+	failed=""; \
 	for target in $(CHECK_TARGETS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then echo pass > $(CHECKS_DIR)/result_$$target; \
+	    else echo fail > $(CHECKS_DIR)/result_$$target; failed="$$failed $$target"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
 	echo "PASS checks: all $(words $(CHECK_TARGETS)) checks"
@@ -132,17 +135,20 @@ $(PORT_SKEW_CORNERS): check-port-skew-%:
 check-ir-sum:
 	$(call run_check,ir_sum,$(PYTHON) checks/ir_sum.py --tile $(BUILD)/signoff/$(TILE_LEVEL)/report.json --top $(BUILD)/signoff/$(TOP_LEVEL)/report.json)
 
-# Sign-off of release 1.3's tile and top, then the project's own checks on release 1.3, the floorplan
-# checks, release 1.3's hand-off views and the crossing bench
-# Releases 1.0 to 1.2 are built, since each ECO starts from the one before, but not signed off again:
-# their records stand, their tags rebuild and sign them off, and make signoff-NAME runs one of them here
-# (cgra_tile, cgra_top, cgra_top_eco, cgra_tile_1044, cgra_top_1044, checks, checks_1044).
-# Each part runs to its end and writes its exit status, whatever the others gave, and the target fails
-# at the end if any part failed. SIGNOFF OPEN exits 0. A top's sign-off needs its tile's run, so it
-# follows it. Under make -j, a level's sign-off runs beside the next level's build, so each run gets
-# SIGNOFF_CORES cores beside the build's THREADS.
+# Sign-off of release 1.1's tile and top at the specification's clock and of release 1.3's at the grade,
+# the project's own checks on releases 1.1 and 1.3, the floorplan checks, release 1.3's hand-off views and
+# the crossing bench
+# Releases 1.0 and 1.2 are built, since each ECO starts from the one before, but not signed off again:
+# their records stand, their commits rebuild and sign them off, and make signoff-NAME runs one of them here
+# (cgra_top, cgra_tile_1044, cgra_top_1044, checks_1044).
+# Each part runs to its end and writes its exit status, whatever the others gave, and each sign-off keeps
+# the command's output. A top's sign-off needs its tile's run, so it follows it. Under make -j, a level's
+# sign-off runs beside the next level's build, so each run gets SIGNOFF_CORES cores beside the build's
+# THREADS. At the end, checks/signoff_summary.py lists each configuration's verdict as the command printed
+# it and each part's and check's result; see there for the last line.
 SIGNOFF_CORES ?= 6
-SIGNOFF_PARTS := cgra_tile_recovery cgra_top_recovery checks_13 floorplan handoff crossing
+SIGNOFF_CONFIGS := cgra_tile cgra_top_eco cgra_tile_recovery cgra_top_recovery
+SIGNOFF_PARTS := $(SIGNOFF_CONFIGS) checks checks_13 floorplan handoff crossing
 
 # A part's own make reads the levels and never builds one
 # The levels that a part reads are its prerequisites, so this make has built them before the part
@@ -153,14 +159,16 @@ SIGNOFF_LEVELS := cgra_tile cgra_top cgra_top_eco cgra_tile_1044 cgra_top_1044 c
 PART_MAKE = $(MAKE) --no-print-directory $$(find $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS)) -type f \
     ! -name check_floorplan.log ! -path '*/logs/*' ! -path '*/reports/*' -printf ' --assume-old=%p' 2>/dev/null)
 SIGNOFF_STATUS = $(CHECKS_DIR)/signoff_$(1).status
-.PHONY: signoff-cgra_top signoff-cgra_tile signoff-cgra_top_eco signoff-cgra_tile_1044 signoff-cgra_top_1044 signoff-checks signoff-checks_1044 $(addprefix signoff-,$(SIGNOFF_PARTS))
+SIGNOFF_LOG = $(CHECKS_DIR)/signoff_$(1).log
+.PHONY: signoff-cgra_top signoff-cgra_tile_1044 signoff-cgra_top_1044 signoff-checks_1044 $(addprefix signoff-,$(SIGNOFF_PARTS))
 
 # Sign-off run of one configuration, with its tile's run first where it has one
 # $(1) configuration, $(2) what it builds, $(3) sign-off parts that it follows
 define signoff_part
 signoff-$(1): $(2) $(3)
 	@mkdir -p $(CHECKS_DIR)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1); echo $$$$? > $$(call SIGNOFF_STATUS,$(1))
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) 2>&1 | tee $$(call SIGNOFF_LOG,$(1)); \
+	    echo $$$${PIPESTATUS[0]} > $$(call SIGNOFF_STATUS,$(1))
 endef
 $(eval $(call signoff_part,cgra_tile,cgra_tile,))
 $(eval $(call signoff_part,cgra_top,cgra_top,signoff-cgra_tile))
@@ -173,7 +181,8 @@ $(eval $(call signoff_part,cgra_top_recovery,cgra_top_recovery,signoff-cgra_tile
 # The project's checks on releases 1.1, 1.2 and 1.3, each in a folder of its own
 signoff-checks: signoff-cgra_top_eco
 	@mkdir -p $(CHECKS_DIR)
-	$(PART_MAKE) checks TILE_LEVEL=cgra_tile TOP_LEVEL=cgra_top_eco; echo $$? > $(call SIGNOFF_STATUS,checks)
+	$(PART_MAKE) checks TILE_LEVEL=cgra_tile TOP_LEVEL=cgra_top_eco CHECKS_DIR=$(BUILD)/checks-1.1; \
+	    echo $$? > $(call SIGNOFF_STATUS,checks)
 
 signoff-checks_1044: signoff-cgra_top_1044
 	@mkdir -p $(CHECKS_DIR)
@@ -185,7 +194,7 @@ signoff-checks_13: signoff-cgra_top_recovery
 	$(PART_MAKE) checks TILE_LEVEL=cgra_tile_recovery TOP_LEVEL=cgra_top_recovery CHECKS_DIR=$(BUILD)/checks-1.3; \
 	    echo $$? > $(call SIGNOFF_STATUS,checks_13)
 
-# The floorplan and scan checks of every level that release 1.3 rests on
+# The floorplan and scan checks of every level that releases 1.1 and 1.3 rest on
 signoff-floorplan: cgra_top_recovery
 	@mkdir -p $(CHECKS_DIR)
 	$(PART_MAKE) $(BUILD)/cgra_tile/check_floorplan.log $(BUILD)/cgra_top/check_floorplan.log \
@@ -201,13 +210,13 @@ signoff-crossing:
 	@mkdir -p $(CHECKS_DIR)
 	$(PART_MAKE) bench-crossing; echo $$? > $(call SIGNOFF_STATUS,crossing)
 
+# Every configuration's verdict and every part's and check's result, and the last line
+# $(1) folder of the parts' status and output, $(2) and $(3) folders of the checks on releases 1.1 and 1.3
+signoff_summary = $(PYTHON) checks/signoff_summary.py --status-dir $(1) --signoff-dir $(BUILD)/signoff \
+    --configs $(SIGNOFF_CONFIGS) --parts $(filter-out $(SIGNOFF_CONFIGS),$(SIGNOFF_PARTS)) --checks 1.1=$(2) 1.3=$(3)
+
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
-	@failed=""; \
-	for part in $(SIGNOFF_PARTS); do \
-	    [ "$$(cat $(call SIGNOFF_STATUS,$$part))" = 0 ] || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: both levels of release 1.3, the project's checks on release 1.3, the floorplans, the hand-off views of release 1.3 and the crossing bench"
+	@$(call signoff_summary,$(CHECKS_DIR),$(BUILD)/checks-1.1,$(BUILD)/checks-1.3)
 
 # Floorplan and scan checks of the ECOs' final databases, against their releases' settings
 $(BUILD)/cgra_top_eco/check_floorplan.log: $(BUILD)/cgra_top_eco/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_top/check_floorplan.tcl FORCE
@@ -230,7 +239,7 @@ $(BUILD)/cgra_tile_recovery/check_floorplan.log: $(BUILD)/cgra_tile_recovery/6_f
 BAD_DIR := $(CHECKS_DIR)/bad
 expect_failure = if $(1); then echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi
 
-checks-bad: check-pin-report-bad check-vt-share-bad check-hold-share-bad check-four-state-bad check-scan-shift-bad check-scan-en-protocol-bad check-flat-timing-bad check-port-skew-bad check-ir-sum-bad check-floorplan-bad handoff-readback-bad check-power-survey-bad check-buffer-power-bad
+checks-bad: check-pin-report-bad check-vt-share-bad check-hold-share-bad check-four-state-bad check-scan-shift-bad check-scan-en-protocol-bad check-flat-timing-bad check-port-skew-bad check-ir-sum-bad check-floorplan-bad handoff-readback-bad check-power-survey-bad check-buffer-power-bad check-signoff-summary-bad
 
 check-pin-report-bad:
 	$(call copy_db,cgra_top,$(TOP_PLACED_DB),$(BAD_DIR)/pin_top.odb)
@@ -401,3 +410,18 @@ check-power-survey-bad:
 	tail -n +2 $(POWER_SURVEY_DIR)/$$level.classes.tsv > $(BAD_DIR)/power_classes.tsv; \
 	$(call expect_failure,SIGNOFF_DIR=$(BUILD)/signoff/$$level CLASSES=$(BAD_DIR)/power_classes.tsv REPORT=$(BAD_DIR)/power_survey.txt \
 	    $(CHECK_OPENROAD) checks/power_survey.tcl > $(BAD_DIR)/power_survey.log 2>&1)
+
+# make signoff's summary fails on a copy of its inputs in which release 1.1's tile has no verdict line, and on
+# one in which a project check on release 1.3 failed
+.PHONY: check-signoff-summary-bad
+check-signoff-summary-bad:
+	@test -s $(call SIGNOFF_LOG,cgra_tile) || { echo "FAIL check-signoff-summary-bad: run make signoff first"; exit 1; }
+	rm -rf $(BAD_DIR)/summary; mkdir -p $(BAD_DIR)/summary/status $(BAD_DIR)/summary/checks-1.1 $(BAD_DIR)/summary/checks-1.3
+	cp $(CHECKS_DIR)/signoff_*.status $(CHECKS_DIR)/signoff_*.log $(BAD_DIR)/summary/status/
+	cp $(BUILD)/checks-1.1/result_* $(BAD_DIR)/summary/checks-1.1/
+	cp $(BUILD)/checks-1.3/result_* $(BAD_DIR)/summary/checks-1.3/
+	sed -i '/^SIGNOFF /d' $(BAD_DIR)/summary/status/signoff_cgra_tile.log
+	@$(call expect_failure,$(call signoff_summary,$(BAD_DIR)/summary/status,$(BAD_DIR)/summary/checks-1.1,$(BAD_DIR)/summary/checks-1.3))
+	cp $(CHECKS_DIR)/signoff_cgra_tile.log $(BAD_DIR)/summary/status/
+	echo fail > $(BAD_DIR)/summary/checks-1.3/result_check-flat-timing
+	@$(call expect_failure,$(call signoff_summary,$(BAD_DIR)/summary/status,$(BAD_DIR)/summary/checks-1.1,$(BAD_DIR)/summary/checks-1.3))

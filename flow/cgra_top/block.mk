@@ -24,8 +24,14 @@ cgra_top_repair: $(BUILD)/cgra_top/5_2_repair.odb
 cgra_top_final: $(BUILD)/cgra_top/6_final.odb
 
 # Black boxes of the tile and the SRAMs for synthesis
-# The tile's box is its RTL header, with the ports and parameters as written.
-$(BUILD)/cgra_top/black_boxes.v: rtl/cgra_tile.v
+# The tile's box is its RTL header, with the ports and parameters as written. It is written again only when
+# the content of the tile's RTL or of the SRAMs' Liberty changes, not their dates.
+BLACK_BOX_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+$(BUILD)/cgra_top/black_boxes.inputs: rtl/cgra_tile.v $(BLACK_BOX_LIBERTY) FORCE
+	$(stamp)
+
+$(BUILD)/cgra_top/black_boxes.v: $(BUILD)/cgra_top/black_boxes.inputs
 	@mkdir -p $(@D)
 	$(YOSYS) -q -p "read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib; \
 	  read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; \

@@ -218,6 +218,11 @@ signoff_summary = $(PYTHON) checks/signoff_summary.py --status-dir $(1) --signof
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@$(call signoff_summary,$(CHECKS_DIR),$(BUILD)/checks-1.1,$(BUILD)/checks-1.3)
 
+# The summary alone, on what make signoff's parts left in this build folder
+.PHONY: signoff-summary
+signoff-summary:
+	@$(call signoff_summary,$(CHECKS_DIR),$(BUILD)/checks-1.1,$(BUILD)/checks-1.3)
+
 # Floorplan and scan checks of the ECOs' final databases, against their releases' settings
 $(BUILD)/cgra_top_eco/check_floorplan.log: $(BUILD)/cgra_top_eco/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_top/check_floorplan.tcl FORCE
 	SETUP=flow/cgra_top/setup.tcl BUILD_DIR=$(BUILD)/cgra_top PLACED_DB=$< $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0

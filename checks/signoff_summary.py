@@ -17,7 +17,8 @@ import os
 import re
 import sys
 
-VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL) (\S+)")
+# "SIGNOFF PASS cgra_tile: 28 passed; ..." or "SIGNOFF OPEN cgra_tile_recovery (not signed off): ..."
+VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL) ([A-Za-z0-9_]+)[: ]")
 
 
 def read_status(path):

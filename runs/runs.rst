@@ -93,6 +93,11 @@ run    level      stage reached          WNS         TNS       hold      overflo
 83     both       power survey, 1.3      --          --        --        --         --     tile 2.3371 mW; leakage SS 0.099 mW
 84     both       sign-off --record      +10.06      0         +12.06    --         0      figures of run 80 in signoff.csv
 85     both       power survey, clock    --          --        --        --         --     clock Vt up: tile 2.2573, top 19.1709 mW
+86     bench      access cycle counts    --          --        --        --         --     Verilator and Icarus 1/5/10 after; differed before
+87     all        bench on 7 configs     --          --        --        --         --     RTL and netlists pass; rst_n 22 and 23 cycles
+88     all        make signoff, clean    +68.86      0         +5.08     0          0      3 h 35 min; 1.1 PASS, 1.3 OPEN; last line FAIL
+89     both       release runs, 1.1/1.3  +68.86      0         +5.08     --         0      1.1 PASS both; 1.3 FAIL on power goals alone
+90     all        signoff summary        --          --        --        --         --     run 88's outputs: OPEN, power goals named
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,
@@ -102,5 +107,5 @@ tile-to-tile and feedthrough paths of the flat check.
 Records: run 1 and 4 in ``01-first-synthesis.rst``, run 3 in
 ``02-tile-route-8-contexts.rst``, runs 8 and 9 in ``03-top-placement.rst``, runs 10 to 12 in
 ``04-top-clock-tree.rst``, runs 13 to 16 in ``05-tile-route.rst``, runs 17 to 23 in
-``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 to 41 in ``08-release-pass.rst``, runs 42 to 46 in ``10-drop-closure.rst``, runs 47 to 50 in ``11-release-1-1.rst``, runs 51 to 68 in ``12-grade-1044.rst``, runs 69 and on in ``13-power-recovery.rst``. An ``f``
+``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 to 41 in ``08-release-pass.rst``, runs 42 to 46 in ``10-drop-closure.rst``, runs 47 to 50 in ``11-release-1-1.rst``, runs 51 to 68 in ``12-grade-1044.rst``, runs 69 to 85 in ``13-power-recovery.rst``, runs 86 and on in ``14-bench-resets.rst``. An ``f``
 marks the flow's own report of the stage, where sign-off gives no figure.

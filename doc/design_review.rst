@@ -248,11 +248,19 @@ does not meet its target.
        cycle of an odd bank write), ``make bench-crossing``
        (on every run, the request words held while the request is 1, the
        read data held while the acknowledge is 1, and ``cfg_rdata`` taken
-       only from an acknowledge that rose after its own request)
+       only from an acknowledge that rose after its own request),
+       ``make bench-reset-overlap`` (both resets together, each at its
+       minimum, near each ``clk`` cycle of a register write and an odd bank
+       write and every second cycle of a read, in three orders, on the RTL in
+       Verilator and Icarus Verilog at both periods)
      - ``+test=reset_clk`` passes in runs 27 and 29, and at each period's
        minimum on the RTL and the netlists of every configuration in run 87
        (``runs/14-bench-resets.rst``). ``make bench-crossing`` passes its 11
        runs in the release pass (``runs/08-release-pass.rst``).
+       ``make bench-reset-overlap`` passes in run 92, with each outcome that
+       the interface allows seen, and fails as expected on a front end whose
+       handshake state survives ``cfg_rst_n``
+       (``runs/15-reset-overlap-and-clean-signoff.rst``).
    * - R18
      - At 16 contexts a tile has about 4,340 flops, so its 4 chains hold about
        1,080 flops each instead of the planned 700. A column's chain then has

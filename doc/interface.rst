@@ -659,7 +659,10 @@ When both resets overlap, an access that the host had in flight gets no
 performed before ``rst_n``, with its effect cleared like any other state (a
 bank word that it wrote stays written), or once after ``rst_n`` on the reset
 state if the front end's request was still up when ``rst_n`` ended, or not at
-all. You repeat it after both resets have ended.
+all. You repeat it after both resets have ended. ``make bench-reset-overlap``
+applies both resets at their minimum near each ``clk`` cycle of a write, a
+read and an odd bank write, in three orders, and sees each of these outcomes
+and no other (run 92).
 
 The first access after either reset ends is served normally. Each reset must
 be held for at least the minimum length that the specification gives. The

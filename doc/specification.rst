@@ -563,7 +563,10 @@ at 983.04 MHz and 23 in the runs at the speed grade's 957.414 ps (see the
 section on the grade). Its reset tests, each reset alone, both together, from
 a random start state in mid-traffic and in each cycle of a register-port
 transfer, run at 983.04 MHz in the configurations of releases 1.0 and 1.1 and
-at 957.414 ps in those of releases 1.2 and 1.3. The bench drives the register
+at 957.414 ps in those of releases 1.2 and 1.3. Both resets together inside a
+register access are probed on the RTL apart from the bench, at both periods
+and in both simulators (``make bench-reset-overlap``), against the three
+outcomes that the interface allows. The bench drives the register
 port's inputs, as it drives the resets, a quarter of a ``cfg_clk`` period after
 an edge, and reads ``cfg_ack`` and ``cfg_rdata`` there, so that Verilator and
 Icarus Verilog count an access in the same cycles.

@@ -37,3 +37,20 @@ bench-access-cycles-bad:
 	@if cmp -s tests/bench/cgra_top_bench.sv $(BENCH_ACCESS_OUT)-bad/cgra_top_bench.sv; then echo "FAIL $@: the copy is not altered"; exit 1; fi
 	@if OUT=$(BENCH_ACCESS_OUT)-bad/run BENCH=$(BENCH_ACCESS_OUT)-bad/cgra_top_bench.sv bash tests/bench/access_cycles.sh; then \
 	    echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi
+
+# Both resets together inside a register access, in Verilator and in Icarus Verilog at both periods
+BENCH_OVERLAP_OUT ?= build/bench-overlap
+
+.PHONY: bench-reset-overlap bench-reset-overlap-bad
+bench-reset-overlap:
+	OUT=$(BENCH_OVERLAP_OUT) bash tests/bench/reset_overlap.sh
+
+# The probe fails on a copy of the RTL whose register port front end keeps its handshake state through
+# cfg_rst_n, so that an access cut by the resets can still raise cfg_ack or leave the port hung
+bench-reset-overlap-bad:
+	@rm -rf $(BENCH_OVERLAP_OUT)-bad && mkdir -p $(BENCH_OVERLAP_OUT)-bad/rtl
+	cp rtl/*.v $(BENCH_OVERLAP_OUT)-bad/rtl/
+	sed -i '0,/state <= IDLE;/s//state <= state;/' $(BENCH_OVERLAP_OUT)-bad/rtl/cgra_reg_port.v
+	@if cmp -s rtl/cgra_reg_port.v $(BENCH_OVERLAP_OUT)-bad/rtl/cgra_reg_port.v; then echo "FAIL $@: the copy is not altered"; exit 1; fi
+	@if OUT=$(BENCH_OVERLAP_OUT)-bad/run RTL=$(BENCH_OVERLAP_OUT)-bad/rtl bash tests/bench/reset_overlap.sh; then \
+	    echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi

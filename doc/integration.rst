@@ -29,7 +29,10 @@ figures. Runs 70 to 78 made release 1.3 in the development build folder (see
 of ``make -j3 signoff`` in a checkout whose ``build/`` started empty. Run 88 is
 one such invocation that signs off release 1.1 again beside release 1.3 and
 runs the project's checks on both (``runs/14-bench-resets.rst``), and run 89
-the release runs of both in its folder. The ports,
+the release runs of both in its folder. Run 91 is the same invocation of a
+later commit, whose netlists and figures equal run 88's and whose summary
+ends OPEN on release 1.3's power goal, and run 93 its release runs
+(``runs/15-reset-overlap-and-clean-signoff.rst``). The ports,
 pins, outline and supply pins of releases 1.1 to 1.3 are release 1.0's, so the
 tables below that run 45 generated hold for all four.
 

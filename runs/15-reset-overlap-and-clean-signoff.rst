@@ -74,3 +74,67 @@ handshake state through ``cfg_rst_n`` (its reset branch assigns
 
 and the target ends with ``bench-reset-overlap-bad: failed as expected``.
 The probe is not part of ``signoff``'s bench and does not run on netlists.
+
+The clean make signoff (run 91)
+-------------------------------
+
+One ``make -j3 --debug=b THREADS=8 signoff`` of ``ccfecd2`` in a fresh clone
+whose ``build/`` started empty, from 02:24 to 05:55 (12,673 s, 3 h 31 min; run
+88 took 12,887 s). ``make`` exited with status 0. ``ccfecd2`` holds the
+summary of ``46769dc``; the commits after it add the probe above, its CI
+step and records, none of which ``make signoff`` reads. The end of the run::
+
+    signoff summary: configurations, as the signoff command printed their verdicts
+      SIGNOFF PASS cgra_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      SIGNOFF PASS cgra_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+      SIGNOFF OPEN cgra_tile_recovery (not signed off): 28 passed; open: goals; not applicable: macros, antenna, rebuilt, levels, faults
+        open: goals:power_mw
+      SIGNOFF OPEN cgra_top_recovery (not signed off): 29 passed; open: levels, goals; not applicable: antenna, rebuilt, faults
+        open: levels:cgra_tile, goals:own_power_mw
+    signoff summary: other parts, by exit status
+      PASS checks
+      PASS checks_13
+      PASS floorplan
+      PASS handoff
+      PASS crossing
+    signoff summary: project checks on release 1.1, in build/checks-1.1
+      PASS check-flat-timing ... PASS check-vt-share (8 of 8)
+    signoff summary: project checks on release 1.3, in build/checks-1.3
+      PASS check-flat-timing ... PASS check-vt-share (8 of 8)
+    OPEN signoff: every part and check passed; open: cgra_tile_recovery (goals:power_mw); cgra_top_recovery (levels:cgra_tile, goals:own_power_mw)
+
+(The two lists of checks are shortened here; each names the eight checks
+one to a line.) Each configuration's ``figures:`` line equals run 88's, and
+the netlist, DEF and GDS of each of the seven levels equal run 88's byte for
+byte, so the figures of ``runs/14-bench-resets.rst`` stand for run 91 too:
+release 1.1's tile +4.38/+1.88 ps at 2.2785 mW and top +68.86/+5.08 ps at
+143.216 mW; release 1.3's tile +6.44/+7.35 ps at 2.3375 mW and top
++10.06/+12.06 ps with its own cells at 19.3749 mW.
+
+The tile's timing views, read for the note on views written with several
+corners loaded: the flow writes each corner's view in a session of its own
+(``flow/lib/views.tcl``), from an SDC with no driving cell on the clock port.
+In run 91's folder, over the first row of the ``cell_rise`` table of each of
+the 379 clock-to-output arcs, release 1.1's tile spans 286.7 to 658.3 ps in
+the SS view, 211.0 to 461.6 in TT and 168.5 to 349.3 in FF, and release 1.3's
+289.9 to 787.7, 212.9 to 531.1 and 169.5 to 387.8 ps. The fast views hold
+fast delays.
+
+The release runs (run 93)
+-------------------------
+
+``signoff run --release`` on the four configurations in run 91's folder, all
+four side by side from 05:49, each with ``-j 4`` and its own ``--out`` under
+``build/release/``. They began while ``make signoff`` ran its last checks,
+which ended at 05:55::
+
+    SIGNOFF PASS cgra_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cgra_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL cgra_tile_recovery (not signed off): 28 passed; failed: goals; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL cgra_top_recovery (not signed off): 29 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults
+
+Release 1.1's tile and top pass, in 1,558 s and 2,870 s. Release 1.3's tile
+(1,521 s) fails on ``power_mw`` alone, 2.3375 mW against at most 2.2858 mW,
+and its top (2,858 s) on ``own_power_mw`` and on the ``levels`` item, which
+follows the tile's goal. A release run allows nothing open, and no other item
+failed.

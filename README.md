@@ -12,22 +12,23 @@ leave on a 128-bit AXI4-Stream; a request/acknowledge register port on its own
 
 ## Status
 
-Run 88 is one `make -j3 THREADS=8 signoff` of commit `f782909` in a fresh
-clone whose `build/` started empty. It took 3 hours 35 minutes.
+Run 91 is one `make -j3 THREADS=8 signoff` of commit `ccfecd2` in a fresh
+clone whose `build/` started empty. It took 3 hours 31 minutes and ends:
+
+    OPEN signoff: every part and check passed; open: cgra_tile_recovery (goals:power_mw); cgra_top_recovery (levels:cgra_tile, goals:own_power_mw)
 
 - **Release 1.1 is signed off at the specification's clock, 983.04 MHz.** Its
-  tile and top give SIGNOFF PASS in run 88, every project check on it passes,
-  and its release runs (run 89) pass.
+  tile and top give SIGNOFF PASS in run 91, every project check on it passes,
+  and its release runs (run 93) pass.
 - **Release 1.3 meets every target of the specification at the 1,044.48 MHz
   grade, but is not signed off.** Its own recovery goal, 5% less power than
   release 1.2 at each level, is open. Both of its sign-offs are SIGNOFF OPEN
   on that goal alone, every project check on it passes, and its release runs
-  (run 89) fail on that goal alone.
+  (run 93) fail on that goal alone.
 
-Run 88's own last line was `FAIL signoff`: the new summary did not read the
-form of a SIGNOFF PASS line. Commit `46769dc` fixes that. On run 88's
-outputs, `make signoff-summary` then ends with `OPEN signoff` and names the
-open items (run 90). A clean `make signoff` of that commit has not been run.
+The commits after `ccfecd2` add a probe, its CI step and documents, none of
+which `make signoff` reads. Every level's netlist, DEF and GDS in run 91
+equals run 88's byte for byte, and so does every figure below.
 
 | target | limit | release 1.1, 1017.25 ps | release 1.3, 957.414 ps |
 |---|---|---|---|
@@ -47,7 +48,7 @@ open items (run 90). A clean `make signoff` of that commit has not been run.
 | power of the workload at TT | release 1.3: 5% below release 1.2 | tile 2.2785 mW, top 143.22 mW | tile 2.3375 mW, top's own 19.375 mW: open |
 
 Timing is setup at SS and hold at FF, with 5% OCV, on extracted parasitics.
-Every figure is run 88's.
+Every figure is run 91's; run 88 gave the same.
 
 Release 1.3's tile takes 2.85% less power than release 1.2's, and the top's
 own cells 3.84% less, against a goal of 5% at each level. The recovery moves
@@ -65,11 +66,11 @@ out that commit and run `make -j3 THREADS=8 signoff`. The tags `v1.0` to
   46).
 - **1.1**, `78a8cf8`: a functional ECO on release 1.0's routed top.
   STATUS.done reads 0 after a START until that kernel is done. Runs 49 and 50
-  signed it off, and runs 88 and 89 again.
+  signed it off, and runs 91 and 93 again.
 - **1.2**, `a0ac158`: the 1,044.48 MHz grade, a timing ECO on release 1.1's
   routed tile and top (runs 67 and 68).
 - **1.3**, `3d6a18e`: the power recovery of release 1.2 at the same grade
-  (runs 80 to 85; runs 88 and 89 again). It is not signed off.
+  (runs 80 to 85; runs 91 and 93 again). It is not signed off.
 
 The records are in `runs/`, with the table of runs.
 
@@ -79,15 +80,16 @@ The records are in `runs/`, with the table of runs.
   The bench holds `rst_n` for each period's minimum. It drives the register
   port a quarter `cfg_clk` period after the edge, so Verilator and Icarus
   Verilog count an access alike (runs 86 and 87).
+- Closed: both resets together inside a register access give only the
+  outcomes that the interface allows, in both simulators at both periods
+  (`make bench-reset-overlap`, run 92). The probe runs on the RTL, outside
+  the bench that `signoff` runs.
 - Open, on `signoff/pending`: release 1.3's power goal at each level, and the
   top's `levels` item, which follows the tile's. By estimate, a Vt step on
   the clock network would meet the tile's goal, but not the top's (4.85%;
   run 85).
 - Open: the buffer lever of the recovery, which is off. Its candidates carry
   at most 1.4 uW and 0.10 mW (run 81).
-- Open: no clean `make signoff` has yet ended on the fixed summary line.
-- Not tested: both resets together inside a register access, whose outcome
-  the interface leaves open.
 - Not analysed: the MX orientation, the flat clock spread at FF, sparser
   bumps, and figures that rest on the typical-only SRAM views.
 
@@ -104,7 +106,7 @@ OpenROAD's flow scripts at `/opt/orfs/flow/platforms/asap7`.
 | `make -j3 THREADS=8 signoff` | builds releases 1.0 to 1.3, since each ECO starts from the one before; signs off releases 1.1 and 1.3 and runs every project check on both; ends with each verdict as `signoff` printed it, each check's result, and a last line of PASS, OPEN (naming the open items) or FAIL |
 | `make cgra_tile`, `cgra_top`, `cgra_top_eco`, `cgra_tile_1044`, `cgra_top_1044`, `cgra_tile_recovery`, `cgra_top_recovery` | one level of releases 1.0 to 1.3 |
 | `make checks TILE_LEVEL=... TOP_LEVEL=...` | the project's own checks on one release |
-| `make bench`, `bench-crossing`, `bench-access-cycles`, `scan-sim` | the bench through `signoff`, its crossing checks, the access count in both simulators, the scan shift |
+| `make bench`, `bench-crossing`, `bench-access-cycles`, `bench-reset-overlap`, `scan-sim` | the bench through `signoff`, its crossing checks, the access count and the probe of both resets inside an access in both simulators, the scan shift |
 | `make checks-bad` | each project check on an altered input, which must fail |
 
 Point `build/` at a scratch folder to build outside the checkout. A stage is

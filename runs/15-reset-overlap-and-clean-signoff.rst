@@ -138,3 +138,9 @@ Release 1.1's tile and top pass, in 1,558 s and 2,870 s. Release 1.3's tile
 and its top (2,858 s) on ``own_power_mw`` and on the ``levels`` item, which
 follows the tile's goal. A release run allows nothing open, and no other item
 failed.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``f9bbaa2`` with an empty HOME: 23 of 23
+checks pass in 691 s, the new ``reset-overlap`` in 307 s beside the flow.

@@ -102,7 +102,7 @@ OpenROAD's flow scripts at `/opt/orfs/flow/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (about 13 minutes): the bench, mutants, the access-cycle count, the tile through placement, the top through synthesis, `signoff --early` |
+| `bash .ci/run` | the test command (about 12 minutes): the bench, mutants, the access-cycle count, the probe of both resets inside an access, the tile through placement, the top through synthesis, `signoff --early` |
 | `make -j3 THREADS=8 signoff` | builds releases 1.0 to 1.3, since each ECO starts from the one before; signs off releases 1.1 and 1.3 and runs every project check on both; ends with each verdict as `signoff` printed it, each check's result, and a last line of PASS, OPEN (naming the open items) or FAIL |
 | `make cgra_tile`, `cgra_top`, `cgra_top_eco`, `cgra_tile_1044`, `cgra_top_1044`, `cgra_tile_recovery`, `cgra_top_recovery` | one level of releases 1.0 to 1.3 |
 | `make checks TILE_LEVEL=... TOP_LEVEL=...` | the project's own checks on one release |

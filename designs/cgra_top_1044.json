@@ -1,28 +1,28 @@
 {
   "top": "cgra_top",
   "files": [
-    "build/cgra_top_eco/source/rtl/cgra_tile.v",
-    "build/cgra_top_eco/source/rtl/cgra_pe.v",
-    "build/cgra_top_eco/source/rtl/cgra_pe_fetch.v",
-    "build/cgra_top_eco/source/rtl/cgra_input_switch.v",
-    "build/cgra_top_eco/source/rtl/cgra_alu.v",
-    "build/cgra_top_eco/source/rtl/cgra_multiplier.v",
-    "build/cgra_top_eco/source/rtl/cgra_prefix_adder.v",
-    "build/cgra_top_eco/source/rtl/cgra_register_file.v",
-    "build/cgra_top_eco/source/rtl/cgra_clock_gate.v",
-    "build/cgra_top_eco/source/rtl/cgra_top.v",
-    "build/cgra_top_eco/source/rtl/cgra_sync.v",
-    "build/cgra_top_eco/source/rtl/cgra_reg_port.v",
-    "build/cgra_top_eco/source/rtl/cgra_register_map.v",
-    "build/cgra_top_eco/source/rtl/cgra_array_control.v",
-    "build/cgra_top_eco/source/rtl/cgra_context_loader.v",
-    "build/cgra_top_eco/source/rtl/cgra_context_bank.v",
-    "build/cgra_top_eco/source/rtl/cgra_stream_in.v",
-    "build/cgra_top_eco/source/rtl/cgra_operand_buffer.v",
-    "build/cgra_top_eco/source/rtl/cgra_feeder.v",
-    "build/cgra_top_eco/source/rtl/cgra_result_collector.v",
-    "build/cgra_top_eco/source/rtl/cgra_result_buffer.v",
-    "build/cgra_top_eco/source/rtl/cgra_stream_out.v"
+    "rtl/cgra_tile.v",
+    "rtl/cgra_pe.v",
+    "rtl/cgra_pe_fetch.v",
+    "rtl/cgra_input_switch.v",
+    "rtl/cgra_alu.v",
+    "rtl/cgra_multiplier.v",
+    "rtl/cgra_prefix_adder.v",
+    "rtl/cgra_register_file.v",
+    "rtl/cgra_clock_gate.v",
+    "rtl/cgra_top.v",
+    "rtl/cgra_sync.v",
+    "rtl/cgra_reg_port.v",
+    "rtl/cgra_register_map.v",
+    "rtl/cgra_array_control.v",
+    "rtl/cgra_context_loader.v",
+    "rtl/cgra_context_bank.v",
+    "rtl/cgra_stream_in.v",
+    "rtl/cgra_operand_buffer.v",
+    "rtl/cgra_feeder.v",
+    "rtl/cgra_result_collector.v",
+    "rtl/cgra_result_buffer.v",
+    "rtl/cgra_stream_out.v"
   ],
   "inc": [],
   "clocks": [
@@ -52,11 +52,11 @@
   "bench": {
     "top": "cgra_top_bench",
     "files": [
-      "build/cgra_top_eco/source/tests/bench/cgra_top_bench.sv"
+      "tests/bench/cgra_top_bench.sv"
     ],
     "inc": [],
     "data": [
-      "build/cgra_top_eco/source/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -71,11 +71,13 @@
       "+test=reset_clk +seed=9 +cfg_period_ns=0.77",
       "+test=reset_cfg +seed=10",
       "+test=hazards +seed=11 +cfg_period_ns=0.94",
-      "+test=start_at_done +seed=12 +cfg_period_ns=0.87 +cases=build/cgra_top_eco/source/tests/cases"
+      "+test=start_at_done +seed=12 +cfg_period_ns=0.87",
+      "+test=regport_capture +seed=13 +cfg_period_ns=0.89",
+      "+test=column_rate +seed=14"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/cgra_top_eco/source/model/cgra_model.py",
+  "model": "model/cgra_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",

@@ -35,6 +35,11 @@ OP_PRINT = 0x13
 OP_ACCEPTED = 0x14
 OP_END = 0x15
 OP_STOP_IN_WAIT = 0x16
+OP_START_AT_DONE = 0x17
+OP_CAPTURE_RESET = 0x18
+OP_SHORT_REQUEST = 0x19
+OP_EARLY_REQUEST = 0x1A
+OP_RATE = 0x1B
 
 # beats that the input's skid buffer takes as s_axis_tready falls
 SKID_BEATS = 2
@@ -48,8 +53,13 @@ STOP_IN_WAIT_DELAY = 4
 STAGES_BEFORE_FEEDER = 2 + 4
 STAGES_AFTER_FEEDER = 1 + 4 + 5 + 1
 
+# the latency table's whole way, from an accepted beat to the taken beat that carries its results
+FEEDER_PATH = 4
+WHOLE_WAY = STAGES_BEFORE_FEEDER + FEEDER_PATH + STAGES_AFTER_FEEDER
+
 MODE_RANDOM_READY = 1
 MODE_INPUT_GAPS = 2
+MODE_HOLD_LAST = 4
 
 RESET_CLK = 0
 RESET_CFG = 1
@@ -57,6 +67,9 @@ RESET_BOTH = 2
 
 # OP_RESET_MIDWAY: both resets together
 RESET_BOTH_FLAG = 1 << 23
+
+# OP_KERNEL: words queued behind the previous kernel's
+KERNEL_APPEND = 1 << 23
 
 # OP_RESET_DURING_ACCESS: the access that rst_n meets
 ACCESS_WRITE = 0
@@ -195,9 +208,10 @@ class Script:
     def accepted_before_deadlock(self, beats, slots):
         return min(len(beats), self.first_waiting_beat(slots) + SKID_BEATS)
 
-    def expect(self, words):
+    def expect(self, words, append=False):
         """Queue a kernel's result words for the bench's scoreboard."""
-        self.op(OP_KERNEL, len(words), *[half for word in words for half in (word & 0xFFFFFFFF, word >> 32)])
+        self.op(OP_KERNEL, len(words) | (KERNEL_APPEND if append else 0),
+                *[half for word in words for half in (word & 0xFFFFFFFF, word >> 32)])
 
     def expect_until_reset(self, beats):
         """Expect the words of a kernel that runs until stopped, on beats, up to a reset that cuts it short."""
@@ -1247,8 +1261,139 @@ def test_hazards():
     script.save()
 
 
+# clk edges from the START to the previous kernel's done: 0 to 3, where done once outlived the START, and four each side
+START_AT_DONE_OFFSETS = range(-4, 8)
+START_AT_DONE_READS = 2
+
+
+def test_start_at_done():
+    script = Script("start_at_done", 12)
+    script.reset(RESET_BOTH)
+    script.say("start_at_done: START at each clk edge around the previous kernel's done, done stays 0 until the new kernel's")
+    program = empty_program()
+    for pe in range(PES):
+        tile = pe // 4
+        program[pe][0] = context_word(ADD, SRC_FEED, SRC_OWN, lane=int(tile in (0, 5)))
+        program[pe][1] = context_word(XOR, SRC_FEED, SRC_OWN, lane=int(tile == 2))
+    script.load(0, program, 1)
+    for tile in range(TILES):
+        script.setting(ADDR_FEED + tile, streaming()[tile])
+    script.mode(MODE_HOLD_LAST)
+    for offset in START_AT_DONE_OFFSETS:
+        # run a short kernel whose last beat waits on m_axis
+        script.setting(ADDR_RUN_CYCLES, 3)
+        beats = script.random_beats(3)
+        script.array.status &= ~STATUS_DONE
+        script.expect(script.array.run(beats, 3))
+        script.stream(beats)
+        script.write(ADDR_CTRL, CTRL_START)
+        script.op(OP_WAIT_QUIET, 100)
+        script.op(OP_ACCEPTED, len(beats))
+        script.check_status()
+
+        # start a kernel that runs until STOP, letting that beat go so that done comes offset edges after the START
+        script.setting(ADDR_RUN_CYCLES, 0)
+        beats = script.random_beats(6)
+        slots, blocked = script.array.runnable_slots(len(beats), 100000)
+        assert slots == len(beats) and not blocked
+        script.expect(script.array.run(beats, slots), append=True)
+        script.stream(beats)
+        mask = STATUS_STICKY | STATUS_RUNNING | STATUS_LOADING
+        script.op(OP_START_AT_DONE, 0, offset, START_AT_DONE_READS, (script.array.status | STATUS_RUNNING) & mask, mask)
+        script.op(OP_WAIT_QUIET, 200)
+        script.write(ADDR_CTRL, CTRL_STOP)
+        script.op(OP_WAIT_DONE)
+        script.op(OP_ACCEPTED, len(beats))
+        script.array.status |= STATUS_DONE
+        script.check_status()
+    script.save()
+
+
+# OP_CAPTURE_RESET: the access in flight is a write, and cfg_clk edges of the sweep
+CAPTURE_WRITE = 1 << 16
+CAPTURE_EDGES = (1, 9)
+
+# OP_SHORT_REQUEST, OP_EARLY_REQUEST: cfg_clk at 200 MHz
+AT_200_MHZ = 1 << 8
+
+
+def test_regport_capture():
+    script = Script("regport_capture", 13)
+    rng = script.random
+    script.reset(RESET_BOTH)
+    first, last = CAPTURE_EDGES
+    script.say(f"regport_capture: cfg_rst_n {first} to {last} edges after cfg_req is first sampled, an unrequested write of RUN_CYCLES on the pins")
+    kept = rng.getrandbits(32)
+    before = rng.getrandbits(32) & 0xFF7F7F7F
+    data = rng.getrandbits(32) & 0xFF7F7F00 | 0x20
+    script.write(ADDR_RUN_CYCLES, kept)
+    script.write(ADDR_FEED + 2, before)
+    script.op(OP_CAPTURE_RESET, first | last << 8, ADDR_ID, IDENTITY, 0, ADDR_RUN_CYCLES, kept, 0xDEAD0000)
+    script.op(OP_CAPTURE_RESET, first | last << 8 | CAPTURE_WRITE, ADDR_FEED + 2, data, before, ADDR_RUN_CYCLES, kept,
+              0xDEAD0040)
+    script.read(ADDR_RUN_CYCLES)
+    script.read(ADDR_FEED + 2)
+    script.read(ADDR_ID)
+    script.check_status()
+
+    script.say("regport_capture: cfg_req falls 1, 2 and 3 edges after it is first sampled, an unrequested write of FEED_3 on the pins")
+    for speed in (0, AT_200_MHZ):
+        for edges in (1, 2, 3):
+            script.write(ADDR_FEED + 3, rng.getrandbits(32))
+            value = rng.getrandbits(32)
+            script.array.write(ADDR_RUN_CYCLES, value)
+            script.op(OP_SHORT_REQUEST, edges | speed, ADDR_RUN_CYCLES, value, ADDR_FEED + 3, rng.getrandbits(32))
+            script.read(ADDR_RUN_CYCLES)
+            script.read(ADDR_FEED + 3)
+
+    script.say("regport_capture: cfg_req sampled 0 and raised again while cfg_ack is 1, the next write waits and takes its own inputs")
+    for speed in (0, AT_200_MHZ):
+        for delay in (1, 2, 3):
+            value = rng.getrandbits(32)
+            setting = rng.getrandbits(32)
+            script.array.write(ADDR_RUN_CYCLES, value)
+            script.array.write(ADDR_FEED + 3, setting)
+            script.op(OP_EARLY_REQUEST, delay | speed, ADDR_RUN_CYCLES, value, ADDR_FEED + 3, setting)
+            script.read(ADDR_RUN_CYCLES)
+            script.read(ADDR_FEED + 3)
+    script.check_status()
+    script.save()
+
+
+def rate_kernel(script, bank, tiles_by_context, slots):
+    """The PEs of the listed tiles copy their feed operand to R with the lane on, one beat a slot, and the bench times
+    the last result beat from the first operand beat."""
+    program = empty_program()
+    last = len(tiles_by_context) - 1
+    for pe in range(PES):
+        for k in range(last + 1):
+            if pe // 4 in tiles_by_context[k]:
+                program[pe][k] = context_word(MOV, SRC_FEED, lane=1)
+    script.load(bank, program, last)
+    words = script.kernel(streaming(), script.random_beats(slots), slots)
+
+    # The last slot runs on the beat accepted slots - 1 cycles after the first, and the last result beat carries its
+    # word as the later word, so the whole way of the latency table follows it.
+    assert len(words) % 2 == 0 and tiles_by_context[(slots - 1) % len(tiles_by_context)]
+    script.op(OP_RATE, slots, slots - 1 + WHOLE_WAY)
+
+
+def test_column_rate():
+    script = Script("column_rate", 14)
+    script.reset(RESET_BOTH)
+    script.mode(0)
+    script.say("column_rate: one tile of the bottom row writes a word in every slot, one slot a cycle")
+    rate_kernel(script, 0, [(1,)], 200)
+    script.say("column_rate: one tile of the top row writes a word in every slot, one slot a cycle")
+    rate_kernel(script, 1, [(6,)], 200)
+    script.say("column_rate: one column writes a word in every slot and another in every second slot, one slot a cycle")
+    rate_kernel(script, 0, [(3, 4), (3,)], 400)
+    script.save()
+
+
 TESTS = [test_workload, test_hop, test_feed_latency, test_regport, test_backpressure, test_bubbles, test_multiply,
-         test_window, test_reset_clk, test_reset_cfg, test_hazards]
+         test_window, test_reset_clk, test_reset_cfg, test_hazards, test_start_at_done,
+         test_regport_capture, test_column_rate]
 
 
 def main():

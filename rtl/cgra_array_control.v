@@ -210,6 +210,7 @@ module cgra_array_control #(
     end
 
     // Kernel end, once the last word is collected and the output has taken it
+    // A START drops the previous kernel's pending end, and no done leaves in the START's own cycle.
     reg ended;
 
     always @(posedge clk) begin
@@ -217,8 +218,8 @@ module cgra_array_control #(
             ended <= 1'b0;
             done_set <= 1'b0;
         end else begin
-            done_set <= ended & output_idle;
-            if (kernel_start | (ended & output_idle)) begin
+            done_set <= ended & output_idle & !start;
+            if (start | (ended & output_idle)) begin
                 ended <= 1'b0;
             end else if (last_pipe[RESULT_STAGES]) begin
                 ended <= 1'b1;

@@ -29,20 +29,28 @@ module cgra_reg_port (
         reset_n <= cfg_rst_n;
     end
 
-    // Input registers, held while an access is in flight
+    // Port reset, taken from the pin at its first low sample
+    // The registered copy alone would let the edge that first samples cfg_rst_n low still raise a request.
+    wire port_reset = !cfg_rst_n | !reset_n;
+
+    // Input registers
+    // The command is taken only at edges that sample cfg_req at 1, while no access is in flight, because the
+    // other inputs are free once cfg_req falls, and the request rises an edge after cfg_req is sampled.
     reg [1:0] state;
     reg request_in;
 
     always @(posedge cfg_clk) begin
-        if (!reset_n) begin
+        if (port_reset) begin
             request_in <= 1'b0;
         end else begin
             request_in <= cfg_req;
         end
     end
 
+    wire command_open = (state == IDLE) | (state == WAIT_ACK_LOW);
+
     always @(posedge cfg_clk) begin
-        if (state == IDLE) begin
+        if (cfg_req & command_open) begin
             request_write <= cfg_write;
             request_address <= cfg_addr;
             request_data <= cfg_wdata;
@@ -63,7 +71,7 @@ module cgra_reg_port (
     // A new request waits for the clk side's acknowledge to fall, so that an acknowledge left over
     // from an access cut by a reset is never taken for the next one.
     always @(posedge cfg_clk) begin
-        if (!reset_n) begin
+        if (port_reset) begin
             state <= IDLE;
             request <= 1'b0;
         end else begin
@@ -95,9 +103,8 @@ module cgra_reg_port (
     end
 
     // Acknowledge and read data outputs
-    // The port reset clears the acknowledge at its first low sample, ahead of the registered reset.
     always @(posedge cfg_clk) begin
-        if (!cfg_rst_n | !reset_n) begin
+        if (port_reset) begin
             cfg_ack <= 1'b0;
         end else if ((state == WAIT_ACK) & acknowledge_sync) begin
             cfg_ack <= 1'b1;

@@ -250,8 +250,10 @@ module cgra_register_map #(
     end
 
     // Sticky status bits set by the array, cleared by writing 1
-    // A set in the same cycle as the clearing write wins.
+    // A set in the same cycle as the clearing write wins. A done that meets a START, in the cycle of its
+    // decode or the next, is the previous kernel's and is dropped, so that done belongs to the new kernel.
     wire status_clear = (state == DECODE) & command_write & is_status;
+    wire done_kept = done_set & !start_accepted & !start;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -259,7 +261,7 @@ module cgra_register_map #(
             window_error <= 1'b0;
             lane_conflict <= 1'b0;
         end else begin
-            done <= (done & !(status_clear & command_data[2]) & !start_accepted) | done_set;
+            done <= (done & !(status_clear & command_data[2]) & !start_accepted) | done_kept;
             window_error <= (window_error & !(status_clear & command_data[3])) | window_error_set;
             lane_conflict <= (lane_conflict & !(status_clear & command_data[4])) | lane_conflict_set;
         end

@@ -54,3 +54,39 @@ bench-reset-overlap-bad:
 	@if cmp -s rtl/cgra_reg_port.v $(BENCH_OVERLAP_OUT)-bad/rtl/cgra_reg_port.v; then echo "FAIL $@: the copy is not altered"; exit 1; fi
 	@if OUT=$(BENCH_OVERLAP_OUT)-bad/run RTL=$(BENCH_OVERLAP_OUT)-bad/rtl bash tests/bench/reset_overlap.sh; then \
 	    echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi
+
+# Register-port capture and column rate tests in Verilator and in Icarus Verilog
+BENCH_FIXES_OUT ?= build/bench-fixes
+BAD_CAPTURE = $(BENCH_FIXES_OUT)-bad/capture
+BAD_RATE = $(BENCH_FIXES_OUT)-bad/rate
+
+.PHONY: bench-fixes bench-fixes-bad
+bench-fixes:
+	OUT=$(BENCH_FIXES_OUT) bash tests/bench/capture_rate.sh
+
+# Each test must fail on a copy of the RTL that has its fault back: a register port front end that takes its command
+# at every idle edge and its reset from the registered copy alone, and a stream output that counts the words of this
+# cycle's beat as still queued. A run that cannot be made fails the target.
+bench-fixes-bad:
+	@rm -rf $(BENCH_FIXES_OUT)-bad && mkdir -p $(BAD_CAPTURE) $(BAD_RATE)
+	cp rtl/*.v $(BAD_CAPTURE)/
+	sed -i '0,/if (port_reset) begin/s//if (!reset_n) begin/' $(BAD_CAPTURE)/cgra_reg_port.v
+	sed -i '0,/if (port_reset) begin/s//if (!reset_n) begin/' $(BAD_CAPTURE)/cgra_reg_port.v
+	sed -i 's/if (cfg_req & command_open) begin/if (state == IDLE) begin/' $(BAD_CAPTURE)/cgra_reg_port.v
+	@if [ "$$(grep -c 'if (!reset_n) begin' $(BAD_CAPTURE)/cgra_reg_port.v)" != 2 ] || \
+	    ! grep -q 'if (state == IDLE) begin' $(BAD_CAPTURE)/cgra_reg_port.v; then \
+	    echo "FAIL $@: the register port copy is not altered"; exit 1; fi
+	cp rtl/*.v $(BAD_RATE)/
+	sed -i "/wire \[2:0\] committed/s/ - {1'b0, queue_pop\[c\]}//" $(BAD_RATE)/cgra_stream_out.v
+	@if cmp -s rtl/cgra_stream_out.v $(BAD_RATE)/cgra_stream_out.v; then echo "FAIL $@: the stream output copy is not altered"; exit 1; fi
+	@OUT=$(BAD_CAPTURE)/run RTL=$(BAD_CAPTURE) bash tests/bench/capture_rate.sh regport_capture > $(BAD_CAPTURE).log; \
+	    status=$$?; cat $(BAD_CAPTURE).log; \
+	    if [ $$status -eq 0 ]; then echo "BAD INPUT NOT CAUGHT: $@, regport_capture passes on the altered register port"; exit 1; \
+	    elif [ $$status -ne 1 ] || ! grep -q 'so the write left on the pins was performed' $(BAD_CAPTURE).log; then \
+	    echo "FAIL $@: regport_capture did not run to its check on the altered register port"; exit 1; fi
+	@OUT=$(BAD_RATE)/run RTL=$(BAD_RATE) bash tests/bench/capture_rate.sh column_rate > $(BAD_RATE).log; \
+	    status=$$?; cat $(BAD_RATE).log; \
+	    if [ $$status -eq 0 ]; then echo "BAD INPUT NOT CAUGHT: $@, column_rate passes on the altered stream output"; exit 1; \
+	    elif [ $$status -ne 1 ] || ! grep -q 'the last result beat was taken' $(BAD_RATE).log; then \
+	    echo "FAIL $@: column_rate did not run to its check on the altered stream output"; exit 1; fi
+	@echo "$@: failed as expected"

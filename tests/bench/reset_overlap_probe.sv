@@ -8,10 +8,10 @@
 // The host starts an access a quarter cfg_clk period after a cfg_clk edge. Both resets fall near clk edge
 // j + 1 after that edge, for j = 0, step, 2 step, ... below count, in one of three orders: rst_n a quarter clk
 // period after the edge and cfg_rst_n three tenths of a cfg_clk period after the next cfg_clk edge; cfg_rst_n
-// first and rst_n at the next quarter clk point; or rst_n first and cfg_rst_n 3 cfg_clk edges later, still
+// first and rst_n at the next quarter clk point; or rst_n first and cfg_rst_n 4 cfg_clk edges later, still
 // inside rst_n, so that the front end's request can outlast rst_n and the access be performed once after it.
 // Each is held for the specification's minimum at the period of the run (rst_n for 2 clk plus 4 cfg_clk
-// cycles rounded up, cfg_rst_n for 4 cfg_clk cycles), with cfg_clk at 200 MHz, and the host holds cfg_req at 0
+// cycles rounded up, cfg_rst_n for 3 cfg_clk cycles), with cfg_clk at 200 MHz, and the host holds cfg_req at 0
 // while cfg_rst_n is low, as the interface asks. The probe then checks:
 // - cfg_ack stays 0 from the first cfg_clk edge that samples cfg_rst_n low until the next access starts, 20
 //   cfg_clk cycles after both resets have ended;
@@ -29,7 +29,7 @@
 module reset_overlap_probe;
     localparam RESET_CLK_TERM = 2;
     localparam RESET_CFG_TERM = 4;
-    localparam RESET_CFG_CYCLES = 4;
+    localparam RESET_CFG_CYCLES = 3;
     localparam real CFG_PERIOD = 5.0;
     localparam CFG_TIMEOUT = 400;
     localparam QUIET_CFG_CYCLES = 20;
@@ -198,7 +198,7 @@ module reset_overlap_probe;
         rst_n = 1'b1;
     endtask
 
-    // cfg_rst_n from three tenths of a cfg_clk period after the next cfg_clk edge, for 4 cfg_clk cycles, with
+    // cfg_rst_n from three tenths of a cfg_clk period after the next cfg_clk edge, for 3 cfg_clk cycles, with
     // cfg_req at 0; it falls after the host's sample at the quarter point, so that every simulator orders the two alike
     task automatic hold_cfg_rst_n();
         @(posedge cfg_clk);
@@ -232,14 +232,14 @@ module reset_overlap_probe;
         bit cfg_first;
         int lag;
         cfg_first = order == 1;
-        lag = order == 2 ? 3 : 0;
+        lag = order == 2 ? 4 : 0;
         // if and else, since Verilator pads the arms of a conditional string to one length
         if (order == 0)
             first = "rst_n first";
         else if (order == 1)
             first = "cfg_rst_n first";
         else
-            first = "cfg_rst_n 3 cfg_clk edges after rst_n";
+            first = "cfg_rst_n 4 cfg_clk edges after rst_n";
         if (kind == KIND_WRITE)
             what = "write";
         else if (kind == KIND_READ)

@@ -126,17 +126,17 @@ $(BUILD)/%/check_floorplan.log: $(BUILD)/%/3_place.odb flow/lib/check_floorplan.
 	SETUP=flow/$*/setup.tcl BUILD_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0
 
 # Blocks, and the stages of the speed grade's ECO that two of them share
+# flow/cgra_top_eco and the power recovery (flow/recovery.mk) are ECOs on earlier layouts, kept with their
+# scripts but outside this build (README).
 include flow/grade.mk
-include flow/recovery.mk
-include $(wildcard flow/*/block.mk)
+include flow/cgra_tile/block.mk flow/cgra_top/block.mk flow/cgra_tile_1044/block.mk flow/cgra_top_1044/block.mk
 -include tests/bench.mk
 -include checks/checks.mk
 include flow/handoff.mk
 
 # Layout pictures of the final GDS, committed under runs/pictures
 .PHONY: pictures
-pictures: runs/pictures/cgra_tile.png runs/pictures/cgra_top.png runs/pictures/cgra_top_eco.png runs/pictures/cgra_tile_1044.png \
-    runs/pictures/cgra_top_1044.png runs/pictures/cgra_tile_recovery.png runs/pictures/cgra_top_recovery.png
+pictures: runs/pictures/cgra_tile.png runs/pictures/cgra_top.png runs/pictures/cgra_tile_1044.png runs/pictures/cgra_top_1044.png
 
 runs/pictures/%.png: $(BUILD)/%/6_final.gds flow/lib/picture.py
 	$(KLAYOUT) -zz -r flow/lib/picture.py -rd gds=$< -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=$@

@@ -7,11 +7,9 @@ PYTHON ?= python3
 
 # Latest database of a level from the given first stage on
 # The flow may rewrite it while a check runs, so every check reads a copy in the checks folder.
-# TOP_LEVEL names the top's build folder: cgra_top for release 1.0, cgra_top_eco for release 1.1,
-# cgra_top_1044 for release 1.2 and cgra_top_recovery for release 1.3. TILE_LEVEL names the tile's:
-# cgra_tile for releases 1.0 and 1.1, cgra_tile_1044 for release 1.2 and cgra_tile_recovery for release
-# 1.3. Each level's functional constraints are named after its folder; release 1.1's top has release
-# 1.0's, and release 1.3's levels have release 1.2's.
+# TOP_LEVEL names the top's build folder, cgra_top for release 1.4 and cgra_top_1044 for release 1.5, and
+# TILE_LEVEL the tile's, cgra_tile or cgra_tile_1044. Each level's functional constraints are named after
+# its folder.
 TOP_LEVEL ?= cgra_top
 TILE_LEVEL ?= cgra_tile
 latest_db = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[$(2)-6]_*.odb)))
@@ -19,7 +17,7 @@ TILE_DB = $(call latest_db,$(TILE_LEVEL),2)
 TOP_DB = $(call latest_db,$(TOP_LEVEL),2)
 TILE_SCAN_DB = $(call latest_db,$(TILE_LEVEL),3)
 TOP_PLACED_DB = $(call latest_db,$(TOP_LEVEL),3)
-level_sdc = constraints/$(patsubst %_recovery,%_1044,$(if $(filter cgra_top_eco,$(1)),cgra_top,$(1))).func.sdc
+level_sdc = constraints/$(1).func.sdc
 TILE_SDC = $(call level_sdc,$(TILE_LEVEL))
 TOP_SDC = $(call level_sdc,$(TOP_LEVEL))
 
@@ -28,9 +26,6 @@ TILE_NETLIST ?= $(BUILD)/$(TILE_LEVEL)/6_final.v
 TILE_SPEF ?= $(BUILD)/$(TILE_LEVEL)/6_final.spef
 TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/6_final.v
 TOP_SPEF ?= $(BUILD)/$(TOP_LEVEL)/6_final.spef
-
-# RTL of the four-state simulation, the patched copy for releases 1.1 to 1.3
-TOP_RTL_FILES = $(if $(filter cgra_top_eco cgra_top_1044 cgra_top_recovery,$(TOP_LEVEL)),$(wildcard $(BUILD)/cgra_top_eco/source/rtl/*.v))
 
 # Copy a database into the checks folder, or fail when the level has none
 # $(1) level, $(2) database, $(3) copy
@@ -87,7 +82,7 @@ check-hold-share:
 
 # Four-state simulation of the top's RTL after both resets
 check-four-state:
-	$(if $(TOP_RTL_FILES),RTL_FILES="$(TOP_RTL_FILES)") OUT=$(CHECKS_DIR)/four_state bash checks/four_state/run.sh
+	OUT=$(CHECKS_DIR)/four_state bash checks/four_state/run.sh
 
 # Scan shift through the tile's chains and the top's own chains
 # The top's netlist holds the tiles as black boxes, so its tile chains pass nothing there.
@@ -135,32 +130,29 @@ $(PORT_SKEW_CORNERS): check-port-skew-%:
 check-ir-sum:
 	$(call run_check,ir_sum,$(PYTHON) checks/ir_sum.py --tile $(BUILD)/signoff/$(TILE_LEVEL)/report.json --top $(BUILD)/signoff/$(TOP_LEVEL)/report.json)
 
-# Sign-off of release 1.1's tile and top at the specification's clock and of release 1.3's at the grade,
-# the project's own checks on releases 1.1 and 1.3, the floorplan checks, release 1.3's hand-off views and
-# the crossing bench
-# Releases 1.0 and 1.2 are built, since each ECO starts from the one before, but not signed off again:
-# their records stand, their commits rebuild and sign them off, and make signoff-NAME runs one of them here
-# (cgra_top, cgra_tile_1044, cgra_top_1044, checks_1044).
+# Sign-off of release 1.4's tile and top at the specification's clock and of release 1.5's at the grade,
+# the project's own checks on both releases, the floorplan checks, release 1.4's hand-off views and the
+# crossing bench
 # Each part runs to its end and writes its exit status, whatever the others gave, and each sign-off keeps
 # the command's output. A top's sign-off needs its tile's run, so it follows it. Under make -j, a level's
 # sign-off runs beside the next level's build, so each run gets SIGNOFF_CORES cores beside the build's
 # THREADS. At the end, checks/signoff_summary.py lists each configuration's verdict as the command printed
 # it and each part's and check's result; see there for the last line.
 SIGNOFF_CORES ?= 6
-SIGNOFF_CONFIGS := cgra_tile cgra_top_eco cgra_tile_recovery cgra_top_recovery
-SIGNOFF_PARTS := $(SIGNOFF_CONFIGS) checks checks_13 floorplan handoff crossing
+SIGNOFF_CONFIGS := cgra_tile cgra_top cgra_tile_1044 cgra_top_1044
+SIGNOFF_PARTS := $(SIGNOFF_CONFIGS) checks checks_1044 floorplan handoff crossing
 
 # A part's own make reads the levels and never builds one
 # The levels that a part reads are its prerequisites, so this make has built them before the part
 # starts. The part's make takes every file in the levels' build folders as built (make --assume-old), so
 # that no stage is rebuilt while a sign-off reads it, and a part that needs a missing one fails. The
 # list is taken when the part starts, since the folders are empty when this make reads the Makefile.
-SIGNOFF_LEVELS := cgra_tile cgra_top cgra_top_eco cgra_tile_1044 cgra_top_1044 cgra_tile_recovery cgra_top_recovery
+SIGNOFF_LEVELS := cgra_tile cgra_top cgra_tile_1044 cgra_top_1044
 PART_MAKE = $(MAKE) --no-print-directory $$(find $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS)) -type f \
     ! -name check_floorplan.log ! -path '*/logs/*' ! -path '*/reports/*' -printf ' --assume-old=%p' 2>/dev/null)
 SIGNOFF_STATUS = $(CHECKS_DIR)/signoff_$(1).status
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff_$(1).log
-.PHONY: signoff-cgra_top signoff-cgra_tile_1044 signoff-cgra_top_1044 signoff-checks_1044 $(addprefix signoff-,$(SIGNOFF_PARTS))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
 
 # Sign-off run of one configuration, with its tile's run first where it has one
 # $(1) configuration, $(2) what it builds, $(3) sign-off parts that it follows
@@ -172,37 +164,28 @@ signoff-$(1): $(2) $(3)
 endef
 $(eval $(call signoff_part,cgra_tile,cgra_tile,))
 $(eval $(call signoff_part,cgra_top,cgra_top,signoff-cgra_tile))
-$(eval $(call signoff_part,cgra_top_eco,cgra_top_eco,signoff-cgra_tile))
 $(eval $(call signoff_part,cgra_tile_1044,cgra_tile_1044,))
 $(eval $(call signoff_part,cgra_top_1044,cgra_top_1044,signoff-cgra_tile_1044))
-$(eval $(call signoff_part,cgra_tile_recovery,cgra_tile_recovery,))
-$(eval $(call signoff_part,cgra_top_recovery,cgra_top_recovery,signoff-cgra_tile_recovery))
 
-# The project's checks on releases 1.1, 1.2 and 1.3, each in a folder of its own
-signoff-checks: signoff-cgra_top_eco
+# The project's checks on releases 1.4 and 1.5, each in a folder of its own
+signoff-checks: signoff-cgra_top
 	@mkdir -p $(CHECKS_DIR)
-	$(PART_MAKE) checks TILE_LEVEL=cgra_tile TOP_LEVEL=cgra_top_eco CHECKS_DIR=$(BUILD)/checks-1.1; \
+	$(PART_MAKE) checks TILE_LEVEL=cgra_tile TOP_LEVEL=cgra_top CHECKS_DIR=$(BUILD)/checks-1.4; \
 	    echo $$? > $(call SIGNOFF_STATUS,checks)
 
 signoff-checks_1044: signoff-cgra_top_1044
 	@mkdir -p $(CHECKS_DIR)
-	$(PART_MAKE) checks TILE_LEVEL=cgra_tile_1044 TOP_LEVEL=cgra_top_1044 CHECKS_DIR=$(BUILD)/checks-1.2; \
+	$(PART_MAKE) checks TILE_LEVEL=cgra_tile_1044 TOP_LEVEL=cgra_top_1044 CHECKS_DIR=$(BUILD)/checks-1.5; \
 	    echo $$? > $(call SIGNOFF_STATUS,checks_1044)
 
-signoff-checks_13: signoff-cgra_top_recovery
-	@mkdir -p $(CHECKS_DIR)
-	$(PART_MAKE) checks TILE_LEVEL=cgra_tile_recovery TOP_LEVEL=cgra_top_recovery CHECKS_DIR=$(BUILD)/checks-1.3; \
-	    echo $$? > $(call SIGNOFF_STATUS,checks_13)
-
-# The floorplan and scan checks of every level that releases 1.1 and 1.3 rest on
-signoff-floorplan: cgra_top_recovery
+# The floorplan and scan checks of every level of both releases
+signoff-floorplan: cgra_top_1044
 	@mkdir -p $(CHECKS_DIR)
 	$(PART_MAKE) $(BUILD)/cgra_tile/check_floorplan.log $(BUILD)/cgra_top/check_floorplan.log \
-	    $(BUILD)/cgra_top_eco/check_floorplan.log $(BUILD)/cgra_tile_1044/check_floorplan.log \
-	    $(BUILD)/cgra_top_1044/check_floorplan.log $(BUILD)/cgra_tile_recovery/check_floorplan.log \
-	    $(BUILD)/cgra_top_recovery/check_floorplan.log; echo $$? > $(call SIGNOFF_STATUS,floorplan)
+	    $(BUILD)/cgra_tile_1044/check_floorplan.log $(BUILD)/cgra_top_1044/check_floorplan.log; \
+	    echo $$? > $(call SIGNOFF_STATUS,floorplan)
 
-signoff-handoff: cgra_top_recovery
+signoff-handoff: cgra_top
 	@mkdir -p $(CHECKS_DIR)
 	$(PART_MAKE) handoff; echo $$? > $(call SIGNOFF_STATUS,handoff)
 
@@ -211,32 +194,23 @@ signoff-crossing:
 	$(PART_MAKE) bench-crossing; echo $$? > $(call SIGNOFF_STATUS,crossing)
 
 # Every configuration's verdict and every part's and check's result, and the last line
-# $(1) folder of the parts' status and output, $(2) and $(3) folders of the checks on releases 1.1 and 1.3
+# $(1) folder of the parts' status and output, $(2) and $(3) folders of the checks on releases 1.4 and 1.5
 signoff_summary = $(PYTHON) checks/signoff_summary.py --status-dir $(1) --signoff-dir $(BUILD)/signoff \
-    --configs $(SIGNOFF_CONFIGS) --parts $(filter-out $(SIGNOFF_CONFIGS),$(SIGNOFF_PARTS)) --checks 1.1=$(2) 1.3=$(3)
+    --configs $(SIGNOFF_CONFIGS) --parts $(filter-out $(SIGNOFF_CONFIGS),$(SIGNOFF_PARTS)) --checks 1.4=$(2) 1.5=$(3)
 
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
-	@$(call signoff_summary,$(CHECKS_DIR),$(BUILD)/checks-1.1,$(BUILD)/checks-1.3)
+	@$(call signoff_summary,$(CHECKS_DIR),$(BUILD)/checks-1.4,$(BUILD)/checks-1.5)
 
 # The summary alone, on what make signoff's parts left in this build folder
 .PHONY: signoff-summary
 signoff-summary:
-	@$(call signoff_summary,$(CHECKS_DIR),$(BUILD)/checks-1.1,$(BUILD)/checks-1.3)
+	@$(call signoff_summary,$(CHECKS_DIR),$(BUILD)/checks-1.4,$(BUILD)/checks-1.5)
 
-# Floorplan and scan checks of the ECOs' final databases, against their releases' settings
-$(BUILD)/cgra_top_eco/check_floorplan.log: $(BUILD)/cgra_top_eco/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_top/check_floorplan.tcl FORCE
-	SETUP=flow/cgra_top/setup.tcl BUILD_DIR=$(BUILD)/cgra_top PLACED_DB=$< $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0
-
+# Floorplan and scan checks of the grade's final databases, against the settings of the levels they start from
 $(BUILD)/cgra_top_1044/check_floorplan.log: $(BUILD)/cgra_top_1044/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_top/check_floorplan.tcl FORCE
 	SETUP=flow/cgra_top/setup.tcl BUILD_DIR=$(BUILD)/cgra_top PLACED_DB=$< $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/cgra_tile_1044/check_floorplan.log: $(BUILD)/cgra_tile_1044/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_tile/check_floorplan.tcl FORCE
-	SETUP=flow/cgra_tile/setup.tcl BUILD_DIR=$(BUILD)/cgra_tile PLACED_DB=$< $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0
-
-$(BUILD)/cgra_top_recovery/check_floorplan.log: $(BUILD)/cgra_top_recovery/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_top/check_floorplan.tcl FORCE
-	SETUP=flow/cgra_top/setup.tcl BUILD_DIR=$(BUILD)/cgra_top PLACED_DB=$< $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0
-
-$(BUILD)/cgra_tile_recovery/check_floorplan.log: $(BUILD)/cgra_tile_recovery/6_final.odb flow/lib/check_floorplan.tcl flow/cgra_tile/check_floorplan.tcl FORCE
 	SETUP=flow/cgra_tile/setup.tcl BUILD_DIR=$(BUILD)/cgra_tile PLACED_DB=$< $(OPENROAD) -no_init -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 | tee $@; test $${PIPESTATUS[0]} -eq 0
 
 # Failing runs on altered copies of each input
@@ -244,7 +218,7 @@ $(BUILD)/cgra_tile_recovery/check_floorplan.log: $(BUILD)/cgra_tile_recovery/6_f
 BAD_DIR := $(CHECKS_DIR)/bad
 expect_failure = if $(1); then echo "BAD INPUT NOT CAUGHT: $@"; exit 1; else echo "$@: failed as expected"; fi
 
-checks-bad: check-pin-report-bad check-vt-share-bad check-hold-share-bad check-four-state-bad check-scan-shift-bad check-scan-en-protocol-bad check-flat-timing-bad check-port-skew-bad check-ir-sum-bad check-floorplan-bad handoff-readback-bad check-power-survey-bad check-buffer-power-bad check-signoff-summary-bad
+checks-bad: check-pin-report-bad check-vt-share-bad check-hold-share-bad check-four-state-bad check-scan-shift-bad check-scan-en-protocol-bad check-flat-timing-bad check-port-skew-bad check-ir-sum-bad check-floorplan-bad handoff-readback-bad check-power-survey-bad check-signoff-summary-bad
 
 check-pin-report-bad:
 	$(call copy_db,cgra_top,$(TOP_PLACED_DB),$(BAD_DIR)/pin_top.odb)
@@ -327,12 +301,12 @@ check-tile-supply:
 	$(call run_check,tile_supply,SETUP=flow/cgra_tile/setup.tcl $(CHECK_OPENROAD) flow/lib/check_place.tcl)
 
 # Timing of each level by path group at the 1044.48 MHz grade, one corner a session, and flat timing
-# across the array, on release 1.1 (GRADE_TIMING=before) or on release 1.2 (GRADE_TIMING=after)
+# across the array, on release 1.4 (GRADE_TIMING=before) or on release 1.5 (GRADE_TIMING=after)
 # The reports are the record of the grade's timing before and after its ECO; they judge nothing.
 GRADE_TIMING ?= after
 GRADE_TIMING_DIR = $(BUILD)/grade_timing/$(GRADE_TIMING)
 GRADE_TILE_DIR = $(if $(filter before,$(GRADE_TIMING)),$(BUILD)/cgra_tile,$(BUILD)/cgra_tile_1044)
-GRADE_TOP_DIR = $(if $(filter before,$(GRADE_TIMING)),$(BUILD)/cgra_top_eco,$(BUILD)/cgra_top_1044)
+GRADE_TOP_DIR = $(if $(filter before,$(GRADE_TIMING)),$(BUILD)/cgra_top,$(BUILD)/cgra_top_1044)
 GRADE_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: grade-timing
@@ -354,8 +328,7 @@ grade-timing:
 	grep -h '^timing_groups: cgra\|^PASS\|^FAIL' $(GRADE_TIMING_DIR)/*.log; \
 	exit $$status
 
-# Power by part and by class of one release's sign-off runs, and the candidates of the power recovery's
-# levers on that release's final databases (runs/13-power-recovery.rst, step 1)
+# Power by part and by class of one release's sign-off runs (runs/13-power-recovery.rst, step 1)
 # POWER_SURVEY names the release's tile and top sign-off configurations; it reads their sign-off folders
 # under build/signoff, so those runs come first. The reports are in build/power_survey/RELEASE. They
 # judge nothing but the survey's own sums against the power check's figures.
@@ -363,7 +336,7 @@ POWER_SURVEY ?= cgra_tile_1044 cgra_top_1044
 POWER_SURVEY_DIR = $(BUILD)/power_survey/$(word 1,$(POWER_SURVEY))
 POWER_SURVEY_SRAM_MW = fakeregfile_128x64 2.5 fakeram_256x64 2.5
 
-.PHONY: power-survey recovery-count
+.PHONY: power-survey
 power-survey:
 	@mkdir -p $(POWER_SURVEY_DIR)
 	set -e; tile=$(word 1,$(POWER_SURVEY)); top=$(word 2,$(POWER_SURVEY)); \
@@ -380,33 +353,6 @@ power-survey:
 	    cat $(POWER_SURVEY_DIR)/$$level.txt; \
 	done
 
-# Candidates of the recovery's levers on release 1.2's final tile and top
-recovery-count:
-	@mkdir -p $(BUILD)/power_survey/count
-	SETUP=flow/cgra_tile_recovery/setup.tcl REPORT=$(BUILD)/power_survey/count/cgra_tile.txt \
-	    $(CHECK_OPENROAD) flow/lib/recovery_count.tcl > $(BUILD)/power_survey/count/cgra_tile.log 2>&1
-	TILE_DIR=$(BUILD)/cgra_tile_1044 SETUP=flow/cgra_top_recovery/setup.tcl REPORT=$(BUILD)/power_survey/count/cgra_top.txt \
-	    $(CHECK_OPENROAD) flow/lib/recovery_count.tcl > $(BUILD)/power_survey/count/cgra_top.log 2>&1
-	cat $(BUILD)/power_survey/count/cgra_tile.txt $(BUILD)/power_survey/count/cgra_top.txt
-
-# The most that the buffer lever's candidates (recovery-count's lists) could give back, from the power
-# reports of the sign-off runs that BUFFER_POWER names, tile then top (runs/13-power-recovery.rst)
-BUFFER_POWER ?= cgra_tile_recovery cgra_top_recovery
-.PHONY: buffer-power check-buffer-power-bad
-buffer-power:
-	set -e; for pair in cgra_tile:$(word 1,$(BUFFER_POWER)) cgra_top:$(word 2,$(BUFFER_POWER)); do \
-	    $(PYTHON) checks/buffer_power.py --level $${pair#*:} --candidates $(BUILD)/power_survey/count/$${pair%%:*}.buffers.tsv \
-	        --instances $(BUILD)/signoff/$${pair#*:}/power/instances.tsv; \
-	done
-
-# buffer_power.py fails on a candidate that the power report does not have
-check-buffer-power-bad:
-	@mkdir -p $(BAD_DIR)
-	test -s $(BUILD)/power_survey/count/cgra_tile.buffers.tsv || { echo "FAIL check-buffer-power-bad: run make recovery-count first"; exit 1; }
-	{ cat $(BUILD)/power_survey/count/cgra_tile.buffers.tsv; printf 'no_such_buffer\tBUFx2_ASAP7_75t_R\n'; } > $(BAD_DIR)/buffers.tsv
-	$(call expect_failure,$(PYTHON) checks/buffer_power.py --level bad --candidates $(BAD_DIR)/buffers.tsv \
-	    --instances $(BUILD)/signoff/$(word 1,$(BUFFER_POWER))/power/instances.tsv)
-
 # The survey fails when an instance has no class: a class file with its first line cut
 check-power-survey-bad:
 	@mkdir -p $(BAD_DIR)
@@ -416,17 +362,17 @@ check-power-survey-bad:
 	$(call expect_failure,SIGNOFF_DIR=$(BUILD)/signoff/$$level CLASSES=$(BAD_DIR)/power_classes.tsv REPORT=$(BAD_DIR)/power_survey.txt \
 	    $(CHECK_OPENROAD) checks/power_survey.tcl > $(BAD_DIR)/power_survey.log 2>&1)
 
-# make signoff's summary fails on a copy of its inputs in which release 1.1's tile has no verdict line, and on
-# one in which a project check on release 1.3 failed
+# make signoff's summary fails on a copy of its inputs in which release 1.4's tile has no verdict line, and on
+# one in which a project check on release 1.5 failed
 .PHONY: check-signoff-summary-bad
 check-signoff-summary-bad:
 	@test -s $(call SIGNOFF_LOG,cgra_tile) || { echo "FAIL check-signoff-summary-bad: run make signoff first"; exit 1; }
-	rm -rf $(BAD_DIR)/summary; mkdir -p $(BAD_DIR)/summary/status $(BAD_DIR)/summary/checks-1.1 $(BAD_DIR)/summary/checks-1.3
+	rm -rf $(BAD_DIR)/summary; mkdir -p $(BAD_DIR)/summary/status $(BAD_DIR)/summary/checks-1.4 $(BAD_DIR)/summary/checks-1.5
 	cp $(CHECKS_DIR)/signoff_*.status $(CHECKS_DIR)/signoff_*.log $(BAD_DIR)/summary/status/
-	cp $(BUILD)/checks-1.1/result_* $(BAD_DIR)/summary/checks-1.1/
-	cp $(BUILD)/checks-1.3/result_* $(BAD_DIR)/summary/checks-1.3/
+	cp $(BUILD)/checks-1.4/result_* $(BAD_DIR)/summary/checks-1.4/
+	cp $(BUILD)/checks-1.5/result_* $(BAD_DIR)/summary/checks-1.5/
 	sed -i '/^SIGNOFF /d' $(BAD_DIR)/summary/status/signoff_cgra_tile.log
-	@$(call expect_failure,$(call signoff_summary,$(BAD_DIR)/summary/status,$(BAD_DIR)/summary/checks-1.1,$(BAD_DIR)/summary/checks-1.3))
+	@$(call expect_failure,$(call signoff_summary,$(BAD_DIR)/summary/status,$(BAD_DIR)/summary/checks-1.4,$(BAD_DIR)/summary/checks-1.5))
 	cp $(CHECKS_DIR)/signoff_cgra_tile.log $(BAD_DIR)/summary/status/
-	echo fail > $(BAD_DIR)/summary/checks-1.3/result_check-flat-timing
-	@$(call expect_failure,$(call signoff_summary,$(BAD_DIR)/summary/status,$(BAD_DIR)/summary/checks-1.1,$(BAD_DIR)/summary/checks-1.3))
+	echo fail > $(BAD_DIR)/summary/checks-1.5/result_check-flat-timing
+	@$(call expect_failure,$(call signoff_summary,$(BAD_DIR)/summary/status,$(BAD_DIR)/summary/checks-1.4,$(BAD_DIR)/summary/checks-1.5))

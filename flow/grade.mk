@@ -1,4 +1,12 @@
 # Stages of the 1044.48 MHz grade's timing ECO on one level
+
+# Write a content stamp of the prerequisites and of the further files named, as stamp does
+define eco_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
+endef
+
 # Each level's block.mk calls grade_passes with
 #   $(1) the grade's build folder, $(2) the release's build folder, $(3) the grade's setup,
 #   $(4) the setup of the routed repair stage, which names the repair script it sources,

@@ -8,39 +8,28 @@ HANDOFF_FROM ?= $(BUILD)
 HANDOFF_LEVELS := cgra_tile cgra_top
 HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
-# Release handed off: 1.3, the power recovery at the 1044.48 MHz grade, unless HANDOFF_RELEASE names
-# release 1.2 or 1.1
+# Release handed off: 1.4, at the specification's clock, unless HANDOFF_RELEASE names 1.5, its 1044.48 MHz grade
 # Each level's views come from its build folder, with that folder's settings and functional constraints.
-# Release 1.1's top is the ECO on release 1.0's routed top, and its tile is release 1.0's. Release 1.2 is
-# the grade's timing ECO on both, and release 1.3 the power recovery on release 1.2's, with release 1.2's
-# constraints. Shift mode is the same in every release.
-HANDOFF_RELEASE ?= 1.3
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_DIR ?= $(HANDOFF_FROM)/handoff-1.1
+# Shift mode is the same in both.
+HANDOFF_RELEASE ?= 1.4
+ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_DIR ?= $(HANDOFF_FROM)/handoff
 cgra_tile_FOLDER := cgra_tile
-cgra_top_FOLDER ?= cgra_top_eco
+cgra_top_FOLDER ?= cgra_top
 cgra_tile_SETUP := flow/cgra_tile/setup.tcl
 cgra_top_SETUP := flow/cgra_top/setup.tcl
 cgra_tile_SDC_func := constraints/cgra_tile.func.sdc
 cgra_top_SDC_func := constraints/cgra_top.func.sdc
-else ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_DIR ?= $(HANDOFF_FROM)/handoff-1.2
+else ifeq ($(HANDOFF_RELEASE),1.5)
+HANDOFF_DIR ?= $(HANDOFF_FROM)/handoff-1.5
 cgra_tile_FOLDER := cgra_tile_1044
 cgra_top_FOLDER ?= cgra_top_1044
 cgra_tile_SETUP := flow/cgra_tile_1044/setup.tcl
 cgra_top_SETUP := flow/cgra_top_1044/setup.tcl
 cgra_tile_SDC_func := constraints/cgra_tile_1044.func.sdc
 cgra_top_SDC_func := constraints/cgra_top_1044.func.sdc
-else ifeq ($(HANDOFF_RELEASE),1.3)
-HANDOFF_DIR ?= $(HANDOFF_FROM)/handoff
-cgra_tile_FOLDER := cgra_tile_recovery
-cgra_top_FOLDER ?= cgra_top_recovery
-cgra_tile_SETUP := flow/cgra_tile_recovery/setup.tcl
-cgra_top_SETUP := flow/cgra_top_recovery/setup.tcl
-cgra_tile_SDC_func := constraints/cgra_tile_1044.func.sdc
-cgra_top_SDC_func := constraints/cgra_top_1044.func.sdc
 else
-$(error HANDOFF_RELEASE is 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.4 or 1.5, not $(HANDOFF_RELEASE))
 endif
 cgra_tile_SDC_shift := constraints/cgra_tile.shift.sdc
 cgra_top_SDC_shift := constraints/cgra_top.shift.sdc

@@ -47,14 +47,13 @@ output_ns = [0.038, 4.985]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# Layout of the grade's ECO, against release 1.1's synthesis of the tile, so that equiv and rtl compare
-# with release 1.1's function
+# Layout of the grade's ECO, against the tile's synthesis, so that equiv and rtl compare with its function
 [files]
 synth = "build/cgra_tile/1_synth.v"
 odb = "build/cgra_tile_1044/6_final.odb"
 gds = "build/cgra_tile_1044/6_final.gds"
 
-# Release 1.1's final tile, which the ECO starts from
+# The tile's final database, which the ECO starts from
 # The fill is taken out and placed again around any new or sized cell, so placement is not kept.
 [frozen]
 start = "build/cgra_tile/6_final.odb"

@@ -58,17 +58,16 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# Layout of the grade's ECO, against release 1.1's synthesis of the top, so that equiv and rtl compare
-# with release 1.1's function
+# Layout of the grade's ECO, against the top's synthesis, so that equiv and rtl compare with its function
 [files]
-synth = "build/cgra_top_eco/1_synth.v"
+synth = "build/cgra_top/1_synth.v"
 odb = "build/cgra_top_1044/6_final.odb"
 gds = "build/cgra_top_1044/6_final.gds"
 
-# Release 1.1's final top, which the ECO starts from
+# The top's final database, which the ECO starts from
 # The fill is taken out and placed again around any new or sized cell, so placement is not kept.
 [frozen]
-start = "build/cgra_top_eco/6_final.odb"
+start = "build/cgra_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO swaps cells of the top's own failing cones to SLVT in place, sizes where a swap is not enough and repairs hold, rerouting only the nets of cells that moved or changed footprint"
 

@@ -1,5 +1,5 @@
 # Tile build targets of the 1044.48 MHz grade
-# The grade's tile is a timing ECO on release 1.1's final tile, which is release 1.0's: SLVT swaps in
+# The grade's tile is a timing ECO on the tile's final database: SLVT swaps in
 # place on the cones that miss the grade's period, sizing where a swap is not enough, and hold repair,
 # routed incrementally. The outline, pins, abstract, clock tree and scan chains stay as they are.
 
@@ -20,7 +20,7 @@ cgra_tile_1044_repair: $(GRADE_TILE)/5_2_repair.odb
 cgra_tile_1044_final: $(GRADE_TILE)/6_final.odb
 cgra_tile_1044_views: $(GRADE_TILE)/views.done $(GRADE_TILE)/abstract.lef
 
-# Swap and repair passes on release 1.1's final tile (flow/grade.mk)
+# Swap and repair passes on the tile's final database (flow/grade.mk)
 $(eval $(call grade_passes,$(GRADE_TILE),$(GRADE_TILE_RELEASE),flow/cgra_tile_1044/setup.tcl,flow/cgra_tile_1044/setup.tcl,$(GRADE_TILE_SETUP),$(GRADE_TILE_REPAIR),))
 
 # Fill, netlist, DEF, GDS and parasitics, then the views at SS, TT and FF, by the tile's stages; the
@@ -28,9 +28,9 @@ $(eval $(call grade_passes,$(GRADE_TILE),$(GRADE_TILE_RELEASE),flow/cgra_tile_10
 $(GRADE_TILE)/6_final.inputs $(GRADE_TILE)/views.inputs: flow/cgra_tile/setup.tcl
 $(GRADE_TILE)/6_final.gds: $(GRADE_TILE)/6_final.odb ;
 
-# The abstract is release 1.1's
+# The abstract is the tile's
 # The ECO changes no pin, outline or routing blockage, and sign-off's frozen check holds the pins and
-# outline to release 1.1's. An abstract written from the grade's database would differ only in naming
+# outline to the tile's. An abstract written from the grade's database would differ only in naming
 # the SLVT implant layers among its blockages, and the top's layout keeps the abstract it was made with.
 $(GRADE_TILE)/abstract.lef: $(GRADE_TILE_RELEASE)/abstract.lef
 	@mkdir -p $(@D)

@@ -11,7 +11,7 @@ set sdc_func constraints/cgra_tile_1044.func.sdc
 set vt_list {LVT RVT SLVT}
 
 # Setup target of the swaps, in ps at SS
-# The swap pass repairs on release 1.1's extracted wires, and the rerouted nets of sized cells and hold
+# The swap pass repairs on the tile's extracted wires, and the rerouted nets of sized cells and hold
 # buffers change them, so it leaves 5 ps above zero. The repair pass, on the ECO's own extraction, repairs
 # to zero.
 set grade_pass repair

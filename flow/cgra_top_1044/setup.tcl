@@ -1,9 +1,9 @@
 # Array top settings of the 1044.48 MHz grade
 
-source flow/cgra_top_eco/setup.tcl
+source flow/cgra_top/setup.tcl
 
-# Release 1.1's final top, which the grade's ECO starts from
-set release_dir build/cgra_top_eco
+# The top's final database, which the grade's ECO starts from
+set release_dir $build_dir
 set build_dir build/cgra_top_1044
 
 # The grade's constraints, and the grade's tile
@@ -16,7 +16,7 @@ proc macro_liberty_files {corner} {
 }
 
 # Setup target of the swaps, in ps at SS
-# As in the tile: 5 ps above zero on release 1.1's extracted wires, and zero on the ECO's own.
+# As in the tile: 5 ps above zero on the top's extracted wires, and zero on the ECO's own.
 set grade_pass repair
 if {[info exists ::env(GRADE_PASS)]} {
     set grade_pass $::env(GRADE_PASS)

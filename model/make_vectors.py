@@ -40,6 +40,7 @@ OP_CAPTURE_RESET = 0x18
 OP_SHORT_REQUEST = 0x19
 OP_EARLY_REQUEST = 0x1A
 OP_RATE = 0x1B
+OP_RESET_EDGE_REQUEST = 0x1C
 
 # beats that the input's skid buffer takes as s_axis_tready falls
 SKID_BEATS = 2
@@ -1356,6 +1357,12 @@ def test_regport_capture():
             script.op(OP_EARLY_REQUEST, delay | speed, ADDR_RUN_CYCLES, value, ADDR_FEED + 3, setting)
             script.read(ADDR_RUN_CYCLES)
             script.read(ADDR_FEED + 3)
+
+    script.say("regport_capture: cfg_req at 1 only at the first edge that samples cfg_rst_n high is not seen")
+    kept = rng.getrandbits(32)
+    script.array.write(ADDR_RUN_CYCLES, kept)
+    script.op(OP_RESET_EDGE_REQUEST, 0, ADDR_RUN_CYCLES, kept, rng.getrandbits(32))
+    script.read(ADDR_RUN_CYCLES)
     script.check_status()
     script.save()
 

@@ -74,13 +74,14 @@ module cgra_stream_out #(
     end
 
     // Read a result buffer while words wait in it and its queue has room for every read in flight
-    // The words that this cycle's beat pops count as free, so that one column can feed a pair every cycle.
+    // The words that this cycle's beat pops count as free, so that one column can feed a pair every cycle. The
+    // queue never counts more than four, so only a full queue needs the late pop.
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_column
             wire waiting = (buffer_read[c] != write_pointers[7*c +: 7]);
-            wire [2:0] committed = queue_count[c] + {2'd0, read_enable[c]} + {2'd0, data_valid[c]} - {1'b0, queue_pop[c]};
-            wire issue = waiting & (committed < 3'd4);
+            wire full = (queue_count[c] + {2'd0, read_enable[c]} + {2'd0, data_valid[c]} == 3'd4);
+            wire issue = waiting & (!full | (queue_pop[c] != 2'd0));
 
             always @(posedge clk) begin
                 if (!rst_n) begin

@@ -65,8 +65,8 @@ bench-fixes:
 	OUT=$(BENCH_FIXES_OUT) bash tests/bench/capture_rate.sh
 
 # Each test must fail on a copy of the RTL that has its fault back: a register port front end that takes its command
-# at every idle edge and its reset from the registered copy alone, and a stream output that counts the words of this
-# cycle's beat as still queued. A run that cannot be made fails the target.
+# at every idle edge and its reset from the registered copy alone, and a stream output whose full read-ahead queue
+# ignores the cycle's pops. A run that cannot be made fails the target.
 bench-fixes-bad:
 	@rm -rf $(BENCH_FIXES_OUT)-bad && mkdir -p $(BAD_CAPTURE) $(BAD_RATE)
 	cp rtl/*.v $(BAD_CAPTURE)/
@@ -77,7 +77,7 @@ bench-fixes-bad:
 	    ! grep -q 'if (state == IDLE) begin' $(BAD_CAPTURE)/cgra_reg_port.v; then \
 	    echo "FAIL $@: the register port copy is not altered"; exit 1; fi
 	cp rtl/*.v $(BAD_RATE)/
-	sed -i "/wire \[2:0\] committed/s/ - {1'b0, queue_pop\[c\]}//" $(BAD_RATE)/cgra_stream_out.v
+	sed -i "s/wire issue = waiting & (!full | (queue_pop\[c\] != 2'd0));/wire issue = waiting \& !full;/" $(BAD_RATE)/cgra_stream_out.v
 	@if cmp -s rtl/cgra_stream_out.v $(BAD_RATE)/cgra_stream_out.v; then echo "FAIL $@: the stream output copy is not altered"; exit 1; fi
 	@OUT=$(BAD_CAPTURE)/run RTL=$(BAD_CAPTURE) bash tests/bench/capture_rate.sh regport_capture > $(BAD_CAPTURE).log; \
 	    status=$$?; cat $(BAD_CAPTURE).log; \

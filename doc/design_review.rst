@@ -11,7 +11,8 @@ and its result. The specification and the interface document describe the
 design as fixed.
 
 R16 to R18 were found later, by testbench runs on the RTL and by the first
-synthesis and placement of the tile.
+synthesis and placement of the tile, and R19 and R20 after release 1.3, by
+directed runs at the register port and the result path.
 
 Bench runs are named by their ``+test`` argument. Runs 27 and 29 are the
 whole sign-off runs of the tile and the top, and each ran all eleven bench
@@ -277,3 +278,36 @@ does not meet its target.
        passes on the databases of runs 30 and 37 (tile 4 x 1,117 flops, top
        4 x 1,462 and 87), around a capture pulse, and the floorplan and scan
        checks of both levels pass.
+   * - R19
+     - The host raises ``cfg_req`` for one ``cfg_clk`` cycle and then drives
+       the inputs of its next access without requesting it, or asserts
+       ``cfg_rst_n`` one edge after the edge that sampled ``cfg_req``. The
+       front end took the command at the edge that raised its request, one
+       edge after the sample, so it performed the access on the pins: a write
+       of RUN_CYCLES, a START or a LOAD that the host never requested.
+     - serious
+     - The front end captures the command only at edges that sample
+       ``cfg_req`` at 1 while it is idle or waiting for its acknowledge to
+       fall, and its handshake takes ``cfg_rst_n`` from the pin, so the first
+       edge of the reset raises no request. The minimum ``cfg_rst_n`` becomes
+       3 ``cfg_clk`` cycles.
+     - ``+test=regport_capture`` (``cfg_rst_n`` 1 to 9 edges after the
+       sampling edge for a read and a write, ``cfg_req`` held 1 to 3 edges,
+       the handshake table's third row), ``make bench-fixes-bad``
+     - Passes on the RTL in Verilator and Icarus Verilog at both periods and
+       fails on the previous front end (run 94,
+       ``runs/16-register-port-and-column-rate.rst``).
+   * - R20
+     - A kernel whose results all come from one column, one word a slot. Each
+       read-ahead queue counted the words that a beat popped as queued for a
+       cycle more, so one column gave 4 words in 5 cycles, the result places
+       filled and the array ran 0.81 slots a cycle (200 slots in 269 cycles
+       from the first operand beat to the last result beat).
+     - minor
+     - The queue's issue check counts the words that the cycle's beat pops as
+       free, so one column gives a word every cycle.
+     - ``+test=column_rate`` (200 slots from one column in each tile row, and
+       400 slots of 1.5 words from two columns, against (slots - 1) + 21
+       cycles), ``make bench-fixes-bad``
+     - 220 and 420 cycles, as the latency table gives, in both simulators,
+       against 269 and 519 on the previous stream output (run 94).

@@ -259,14 +259,14 @@ measured.
 
 Only the register port crosses between the clocks. Its request and its
 acknowledge each pass a two-flop synchronizer into the other clock, in a
-four-phase handshake. The address, write data and write flag stay steady from
-the rise of the request until the acknowledge returns, and are loaded in
-``clk`` on the synchronized request. The read data stay steady from the rise of
-the acknowledge until the request falls, and are loaded into ``cfg_rdata`` on
-the synchronized acknowledge. The constraints bound every crossing path by one
-``clk`` period (1017.25 ps, and 957.414 ps in release 1.2, without clock
-latency) and check no hold on it. You need no constraint of your own between
-the clocks beyond keeping them asynchronous.
+four-phase handshake. The front end holds the address, write data and write
+flag steady from the rise of its request until the acknowledge returns, and
+they are loaded in ``clk`` on the synchronized request. The read data stay
+steady from the rise of the acknowledge until the request falls, and are loaded
+into ``cfg_rdata`` on the synchronized acknowledge. The constraints bound every
+crossing path by one ``clk`` period (1017.25 ps, and 957.414 ps in release 1.2,
+without clock latency) and check no hold on it. You need no constraint of your
+own between the clocks beyond keeping them asynchronous.
 
 Resets
 ======
@@ -282,7 +282,7 @@ reset          clock       what it does alone                                   
                            buffers, idles both streams and clears status, feeder     23 in release 1.2 (21.91 ns)
                            and control registers and every PE. The SRAM contents,
                            and so the context banks' images, are kept.
-``cfg_rst_n``  ``cfg_clk`` Resets the register port's front end only. A running      4 ``cfg_clk`` cycles (20 ns)
+``cfg_rst_n``  ``cfg_clk`` Resets the register port's front end only. A running      3 ``cfg_clk`` cycles (15 ns)
                            kernel and both streams go on.
 ============== =========== ========================================================= ===============================
 

@@ -101,12 +101,18 @@ The register port uses a four-phase handshake in ``cfg_clk``:
 
 1. The host sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
    ``cfg_req``, in the same cycle or after. These inputs must stay steady
-   while ``cfg_req`` is 1.
-2. The front end registers ``cfg_req`` at the first ``cfg_clk`` edge at which
-   it is 1. At the next edge, when it is idle and its synchronized copy of
-   the ``clk`` side's acknowledge is low, it raises its request and captures
-   the other inputs. It never raises a request while that copy is high, so an
-   acknowledge left from an earlier access is never taken for a new one.
+   while ``cfg_req`` is 1 and may change while it is 0.
+2. The front end registers ``cfg_req`` at every ``cfg_clk`` edge. At each edge
+   that samples ``cfg_req`` at 1 while the front end is idle or waiting for its
+   acknowledge to fall, it also captures ``cfg_write``, ``cfg_addr`` and
+   ``cfg_wdata``. It raises its request at the first edge at which it is idle,
+   its synchronized copy of the ``clk`` side's acknowledge is low and the edge
+   before sampled ``cfg_req`` at 1. The request carries the inputs last
+   captured, so an access whose ``cfg_req`` falls early is performed with the
+   inputs of the last edge that sampled it at 1. The front end never raises a
+   request while that copy is high, so an acknowledge left from an earlier
+   access is never taken for a new one. An edge that samples ``cfg_rst_n`` low
+   raises no request and clears the front end's handshake.
 3. The request passes a two-stage synchronizer into ``clk``. The ``clk`` side
    then captures the command, performs the access, holds a read's data in a
    register and raises its acknowledge.
@@ -117,9 +123,10 @@ The register port uses a four-phase handshake in ``cfg_clk``:
    crossed, and the front end lowers ``cfg_ack`` once that has crossed back.
 6. The host may raise ``cfg_req`` again only after ``cfg_ack`` is 0.
 
-The front end (``cgra_reg_port``) takes a new access only in its idle state,
-after it has sampled ``cfg_req`` at 0 and its acknowledge has fallen. A host
-that leaves these rules gets the following outcomes.
+The front end (``cgra_reg_port``) raises the request of a new access only in
+its idle state, which it reaches after it has sampled ``cfg_req`` at 0 and its
+acknowledge has fallen. A host that leaves these rules gets the following
+outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +140,12 @@ that leaves these rules gets the following outcomes.
    * - ``cfg_req`` stays 1 after ``cfg_ack`` rises
      - ``cfg_ack`` stays 1 and no further access is performed
    * - ``cfg_req`` is sampled 0 and raised again while ``cfg_ack`` is still 1
-     - the new access waits until ``cfg_ack`` has fallen. It is then captured
-       with the inputs of that edge and performed.
+     - the new access waits until ``cfg_ack`` has fallen. It is then performed
+       with the inputs of the last edge that sampled ``cfg_req`` at 1, as in
+       step 2.
+   * - ``cfg_req`` is raised while ``cfg_ack`` is still 1 and falls again
+       before ``cfg_ack`` falls
+     - the new access is dropped. It is not performed and gets no ``cfg_ack``.
 
 =====================================  =========================================
 access                                 ``clk`` cycles from request to acknowledge
@@ -144,12 +155,14 @@ bank write, even or odd word           6
 bank read                              9
 =====================================  =========================================
 
-These counts include the two synchronizer stages. With both clocks at
-frequency, ``cfg_ack`` therefore rises about 5 ``cfg_clk`` cycles after
-``cfg_req`` is first sampled, and a bank read takes a cycle more. A bank
-access waits longer while a LOAD reads its bank, and an access that meets
-``rst_n`` may be served only after the reset (see the resets below), so the
-host must wait for ``cfg_ack`` and not count cycles.
+A count runs from the ``clk`` edge at which the first synchronizer stage
+samples the front end's request, counted as 1, to the edge at which the
+``clk`` side raises its acknowledge, so it includes the two synchronizer
+stages. With both clocks at frequency, ``cfg_ack`` therefore rises about 5
+``cfg_clk`` cycles after ``cfg_req`` is first sampled, and a bank read takes a
+cycle more. A bank access waits longer while a LOAD reads its bank, and an
+access that meets ``rst_n`` may be served only after the reset (see the resets
+below), so the host must wait for ``cfg_ack`` and not count cycles.
 
 ``cfg_rdata`` holds the read data while ``cfg_ack`` is 1. After a write, to a
 register or to a bank, it holds 0.
@@ -185,7 +198,7 @@ CONFIG             0       ``load_bank``     RW      0        bank that LOAD cop
 CONFIG             7:4     ``last_context``  RW      0        index of the kernel's last context
 RUN_CYCLES         31:0    count             RW      0        run slots, 0 runs until STOP
 STATUS             0       running           R       0        1 from START until the last drain words are collected
-STATUS             1       loading           R       0        1 from LOAD until a few cycles after the last store
+STATUS             1       loading           R       0        1 from LOAD for the time that the specification gives
 STATUS             2       done              R, W1C  0        kernel ended and the stream output empty
 STATUS             3       window_error      R, W1C  0        a feeder window stopped the input
 STATUS             4       lane_conflict     R, W1C  0        both tiles of a column sent lanes in one cycle
@@ -235,7 +248,9 @@ Tile ports
 Every tile port is a plain vector. The link outputs carry the PEs' R registers
 through at most one buffer, and the link inputs go to the input switches with
 no register. Every other output comes from a register, except the constant
-upper halves, ``scan_out`` and ``scan_en_out``.
+upper halves, ``scan_out`` and ``scan_en_out``. The tile registers ``rst_n``
+once, and that register clears ``feed_out``, ``res_out``, ``ctx_out`` and
+``ctl_out``, one cycle behind ``rst_n``.
 
 ==================  ====  =====  ====  ==========================================================
 port                dir   width  edge  contents
@@ -432,10 +447,10 @@ Context load and fetch
 
 The PE itself does not stop a context-load write from meeting a fetch of the
 same word. The register map keeps them apart. It refuses LOAD while a kernel
-runs and START while a load runs, and STATUS.loading stays 1 until a few
-cycles after the top row's last store has been written. A store write and a
-fetch therefore never meet, and every word that a kernel fetches was written
-before its prime cycle.
+runs and START while a load runs, and STATUS.loading stays 1 until after the
+top row's last store has been written, for the time that the specification
+gives. A store write and a fetch therefore never meet, and every word that a
+kernel fetches was written before its prime cycle.
 
 Feeder read of the entry being written
 --------------------------------------
@@ -456,11 +471,12 @@ A result collector advances its write pointer at the edge that loads its
 buffer write register, one edge before the buffer stores the word. The stream
 output reads an entry only while its read pointer differs from that write
 pointer, through a registered read enable, so it reads each entry at least
-one edge after the entry is stored. The array reserves a place for every granted and
-drain cycle until the stream output has sent or dropped its words, and grants
-a cycle only while at most 30 of the 32 places are taken. A buffer therefore
-never holds more than 32 words, and a write never reaches an entry that is
-still to be read.
+one edge after the entry is stored. The array reserves a place for every
+granted and drain cycle until the stream output has chosen all its words for
+beats, before those beats are taken on ``m_axis``, or has found that it wrote
+none, and grants a cycle only while at most 30 of the 32 places are taken. A
+buffer therefore never holds more than 32 words, and a write never reaches an
+entry that is still to be read.
 
 Both tiles of a column enabling lanes
 -------------------------------------
@@ -582,17 +598,7 @@ kernel would set done at the third edge after its last beat is taken, or a few
 cycles after STATUS.running falls when no word of it is left. A done of the
 previous kernel that falls before the edge at which the register map performs
 the START is cleared by the START, and one that falls at that edge or later is
-never set. This is the rule of release 1.1.
-
-Release 1.0 has one exception to it. If the previous kernel's done falls at
-the edge at which the register map performs the START or at one of the three
-edges after it, done is set for the previous kernel after the START has
-cleared it, and it reads 1 while the new kernel runs. In release 1.0 the set
-wins over the START's clear in ``cgra_register_map``, and
-``cgra_array_control`` drops the previous kernel's pending done only at the new
-kernel's ``kernel_start``, two cycles after the START is performed. If you
-follow kernels by STATUS.done on release 1.0, wait for done of one kernel
-before you write the next START.
+never set.
 
 After STOP, the products of the last two slots reach R in the drain cycles
 and leave with their lane bits, and the next kernel's prime clears the
@@ -640,19 +646,22 @@ This rule holds when ``rst_n`` is held for at least its minimum length, which
 the specification derives from the latest acknowledge that the ``clk`` side
 can give before the reset.
 
-``cfg_rst_n`` alone clears the front end. ``cfg_ack`` is 0 from the first
-``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, and an access in
-flight may or may not take effect. The ``clk`` side finishes an access that it
-has begun, except a bank access that still waits for a LOAD, which it drops
-when the request falls. You repeat the access after the reset. Nothing in the
-``clk`` domain is reset, so a running kernel and both streams go on.
+``cfg_rst_n`` alone clears the front end. From the first ``cfg_clk`` edge at
+which ``cfg_rst_n`` is sampled low, ``cfg_ack`` and the front end's request
+are 0 and no request rises. An access in flight may or may not take effect.
+The ``clk`` side finishes an access that it has begun, except a bank access
+that still waits for a LOAD, which it drops when the request falls. You repeat
+the access after the reset. Nothing in the ``clk`` domain is reset, so a
+running kernel and both streams go on.
 
 Hold ``cfg_req`` at 0 while ``cfg_rst_n`` is low. The front end samples
-``cfg_req`` again from the first edge after the reset, and a ``cfg_req`` that
-is still 1 there starts the access afresh, so an access that was performed
-before the reset is performed a second time. A repeated odd bank write, for
-example, writes the same bank word again and sets STATUS.odd_write, because
-the first write has used the holding register.
+``cfg_req`` again from the second edge that samples ``cfg_rst_n`` high, and a
+``cfg_req`` that is still 1 there starts the access afresh, so an access that
+was performed before the reset is performed a second time. A repeated odd bank
+write, for example, writes the same bank word again and sets STATUS.odd_write,
+because the first write has used the holding register. A ``cfg_req`` that is 1
+only at the first edge that samples ``cfg_rst_n`` high is not seen, and its
+access is neither performed nor acknowledged.
 
 When both resets overlap, an access that the host had in flight gets no
 ``cfg_ack``, because the front end has forgotten it. It may have been
@@ -668,5 +677,5 @@ The first access after either reset ends is served normally. Each reset must
 be held for at least the minimum length that the specification gives. The
 testbench holds each reset for exactly that minimum, ``rst_n`` for 22 ``clk``
 cycles in its runs at 983.04 MHz and 23 in its runs at the grade's 957.414 ps,
-with ``cfg_clk`` at 200 MHz while the reset is low, and ``cfg_rst_n`` for 4
+with ``cfg_clk`` at 200 MHz while the reset is low, and ``cfg_rst_n`` for 3
 ``cfg_clk`` cycles.

@@ -358,10 +358,11 @@ word 128 or more beats beyond the pass start never becomes available. The array
 then waits for a word that it cannot get while the input waits for room that
 cannot be freed. STATUS.window_error is set when, for 16 consecutive cycles of
 the kernel's run, a beat waits at the stream input for want of room and an
-enabled feeder's word for the next slot is missing. The count of 16 covers the
-pipelines of the run decision and of the release, so a passing wait never sets
-the bit. When the input simply has no further beats, nothing waits for room
-and the bit stays 0 while the array waits. The kernel cannot go on after a
+enabled feeder's word for the next slot is missing. It is set once for each
+wait, so a clear while the wait lasts leaves it at 0. The count of 16 covers
+the pipelines of the run decision and of the release, so a passing wait never
+sets the bit. When the input simply has no further beats, nothing waits for
+room and the bit stays 0 while the array waits. The kernel cannot go on after a
 window error, and you must end it with STOP.
 
 Run decision
@@ -375,20 +376,21 @@ decision therefore looks two cycles ahead. It is conservative. It may insert
 bubbles, and it never loses or repeats a word.
 
 Result room is counted in granted cycles, not in words. Each granted slot and
-each drain cycle reserves one of 32 places until the stream output has sent
-its words, or has found that it wrote none. A cycle is granted only while at
-most 30 places are reserved, because the grant of the cycle before is not yet
-counted. The queue that keeps the order of the words for the stream output has
-32 entries, one for each cycle that wrote a word. A result buffer takes at
-most one word in each granted cycle, so it never holds more than 32 words, and
-neither it nor the order queue can overflow. When
-``m_axis_tready`` holds the output, the places fill and the array inserts
-bubbles until beats leave again. The two drain cycles wait for result room in
-the same way.
+each drain cycle reserves one of 32 places until the stream output has chosen
+all its words for beats, before those beats are taken on ``m_axis``, or has
+found that it wrote none. A cycle is granted only while at most 30 places are
+reserved, because the grant of the cycle before is not yet counted. The queue
+that keeps the order of the words for the stream output has 32 entries, one for
+each cycle that wrote a word. A result buffer takes at most one word in each
+granted cycle, so it never holds more than 32 words, and neither it nor the
+order queue can overflow. When ``m_axis_tready`` holds the output, the places
+fill and the array inserts bubbles until beats leave again. The two drain
+cycles wait for result room in the same way.
 
 The input stream is held off only when the operand buffers have no room, and
-the output stream only by ``m_axis_tready``. With one input beat per cycle and
-an output that is never held, a kernel runs a slot in each cycle.
+the output stream only by ``m_axis_tready``. With one input beat per cycle, an
+output that is never held and slots that write at most two result words each,
+a kernel runs a slot in each cycle.
 
 Result path
 ===========
@@ -446,8 +448,10 @@ LOAD copies bank ``load_bank`` into the context stores of all PEs, contexts 0 to
 ``CONTEXTS`` - 1. The loader walks the PEs in order of g and writes one context
 word per cycle over the column's context-load bus, reading each bank word once,
 so a load takes about 32 x ``CONTEXTS`` cycles, 512 cycles at 16 contexts.
-STATUS.loading is 1 from the LOAD until a few cycles after the last store is
-written.
+STATUS.loading is 1 from the LOAD and falls at the ``clk`` edge
+32 x ``CONTEXTS`` + 8 cycles after the one at which the register map performs
+it, 520 cycles at 16 contexts, which is three cycles after the top row's last
+store is written.
 
 START empties the operand buffers, loads the feeders' windows from their FEED
 registers, sends one prime cycle to all tiles, then grants run slots. The
@@ -513,8 +517,9 @@ length is counted from there.
    the time the reset ends. The front end's acknowledge synchronizer is reset
    with it and shows 0 until it has sampled the acknowledge again, so a late
    acknowledge would be taken for the next access. The front end lowers its
-   request at the second ``cfg_clk`` edge of the reset, after its reset
-   register and its request register. The ``clk`` side then finishes the access that it has begun, in
+   request at the first ``cfg_clk`` edge of the reset, since its handshake
+   takes the reset from the pin as well as from its reset register. The
+   ``clk`` side then finishes the access that it has begun, in
    at most six cycles (a bank read), while the fall crosses its request
    synchronizer (two stages and one cycle of phase), and lowers its
    acknowledge one cycle later. These 7 ``clk`` cycles, about 7.1 ns, round up
@@ -541,9 +546,9 @@ length is counted from there.
      - ``cfg_clk``
      - 4
    * - ``cfg_rst_n``
-     - reset register and request register
+     - request register
      - ``cfg_clk``
-     - 2
+     - 1
    * - ``cfg_rst_n``
      - ``clk`` side's return to idle (7 ``clk`` cycles)
      - ``cfg_clk``
@@ -552,7 +557,7 @@ length is counted from there.
 ``rst_n`` must be held low for 2 ``clk`` cycles plus 4 ``cfg_clk`` cycles,
 2 x 1.017 + 4 x 5 = 22.03 ns, which is 21.7 cycles of ``clk`` at 983.04 MHz and
 rounds up to 22 ``clk`` cycles. This also covers the port term. ``cfg_rst_n``
-must be held low for the sum of its terms, 4 ``cfg_clk`` cycles. These figures
+must be held low for the sum of its terms, 3 ``cfg_clk`` cycles. These figures
 change with the pipeline depths named above.
 
 The testbench holds each reset for exactly this minimum. It derives the length
@@ -562,8 +567,8 @@ while either reset is low. ``rst_n`` is therefore 22 ``clk`` cycles in the runs
 at 983.04 MHz and 23 in the runs at the speed grade's 957.414 ps (see the
 section on the grade). Its reset tests, each reset alone, both together, from
 a random start state in mid-traffic and in each cycle of a register-port
-transfer, run at 983.04 MHz in the configurations of releases 1.0 and 1.1 and
-at 957.414 ps in those of releases 1.2 and 1.3. Both resets together inside a
+transfer, run at 983.04 MHz in the configurations of release 1.4 and at
+957.414 ps in those of release 1.5. Both resets together inside a
 register access are probed on the RTL apart from the bench, at both periods
 and in both simulators (``make bench-reset-overlap``), against the three
 outcomes that the interface allows. The bench drives the register
@@ -944,7 +949,7 @@ Speed grade of 1,044.48 MHz
 ===========================
 
 The SoC's faster bin clocks the array at 1,044.48 MHz, 34 times the 30.72 Msps
-sample rate, a period of 957.414 ps. Release 1.2 is that grade of release 1.1,
+sample rate, a period of 957.414 ps. Release 1.5 is that grade of release 1.4,
 with the same function, ports, pins, outlines, grid and clock tree. Every
 other target stays as it is: the corners, OCV and uncertainties, the stream
 and register-port budgets, ``cfg_clk``, scan shift, skew and insertion delay,
@@ -965,8 +970,8 @@ follow from the neighbour hop as above:
    paths inside a tile lose the same 59.836 ps.
 4. A channel bus gives each tile half of the period less the uncertainty,
    (957.414 - 30) / 2 = 463.707 ps, split as at 983.04 MHz. The context-load
-   inputs are the tightest channel paths: in release 1.1's tile they keep
-   7.5 ps at the grade (``runs/12-grade-1044.rst``).
+   inputs are the tightest channel paths: in the tile they keep 7.5 ps at the
+   grade (``runs/12-grade-1044.rst``).
 
 Hold is the same at both grades: the clock edges that a hold check compares
 do not depend on the period, so the hold budgets of 30 ps and 38 ps stand.
@@ -979,7 +984,7 @@ the count from the period of each run, so its reset tests hold ``rst_n`` for
 The stream ports keep 410 ps, which leaves 957 - 410 - 30 = 517 ps inside the
 top.
 
-The grade is made as a timing ECO on release 1.1's routed tile and top, the
+The grade is made as a timing ECO on release 1.4's routed tile and top, the
 method of a grade on a routed block. Cells of the cones that miss the period
 are swapped to their SLVT twins in place, which moves nothing and keeps every
 wire, since ASAP7's Vt twins share footprint and pins. Cells are sized where a
@@ -992,17 +997,21 @@ nets of moved, sized or added cells are routed again.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``d77ed11``, the last change to ``rtl/``. The first
-full pass to GDS at both levels called for no RTL change, and the bench covers
-every line and branch. A later change to ``rtl/`` needs a reason from a report,
-a review finding or a failing test, named in its commit.
+The RTL was frozen at commit ``d77ed11``. The first full pass to GDS at both
+levels called for no RTL change, and the bench covers every line and branch.
+A later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
-A change after release is made as an ECO on the released layout. The frozen
-RTL, bench, cases, constraints and flow scripts stay as they are, so that
-``make`` still rebuilds the release exactly. The RTL and test changes are
-patches in ``eco/``, which ``make`` applies to a copy of the frozen files, and
-the ECO is a scripted stage on the released top's final database with a
-sign-off configuration of its own. Release 1.1 is such an ECO. It changes the
-rule on STATUS.done in ``cgra_register_map`` and ``cgra_array_control`` (see
-``doc/interface.rst``), and ``runs/11-release-1-1.rst`` records how it was
-made.
+A change after release is made either as an ECO on the released layout or as
+a new layout from the changed RTL. An ECO keeps the frozen RTL, bench, cases,
+constraints and flow scripts as they are, so that ``make`` still rebuilds the
+release exactly. Its RTL and test changes are patches in ``eco/``, which
+``make`` applies to a copy of the frozen files, and the ECO is a scripted stage
+on the released top's final database with a sign-off configuration of its own.
+Release 1.1 was such an ECO on release 1.0's top (``runs/11-release-1-1.rst``).
+Release 1.4 is a new layout. Its RTL (commit ``205f0ab``) holds release 1.1's
+change to STATUS.done and the mends of the register port's capture and the
+stream output's read-ahead queues, so the ECOs on earlier layouts, release
+1.1's and the power recovery of release 1.2 (release 1.3), are not built any
+more. Their scripts, patches and configurations stay in the tree and run at
+commit ``2d30771``.

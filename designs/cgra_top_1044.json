@@ -71,9 +71,7 @@
       "+test=reset_clk +seed=9 +cfg_period_ns=0.77",
       "+test=reset_cfg +seed=10",
       "+test=hazards +seed=11 +cfg_period_ns=0.94",
-      "+test=start_at_done +seed=12 +cfg_period_ns=0.87",
-      "+test=regport_capture +seed=13 +cfg_period_ns=0.89",
-      "+test=column_rate +seed=14"
+      "+test=start_at_done +seed=12 +cfg_period_ns=0.87"
     ]
   },
   "spec": "doc/specification.rst",

@@ -291,9 +291,10 @@ does not meet its target.
        fall, and its handshake takes ``cfg_rst_n`` from the pin, so the first
        edge of the reset raises no request. The minimum ``cfg_rst_n`` becomes
        3 ``cfg_clk`` cycles.
-     - ``+test=regport_capture`` (``cfg_rst_n`` 1 to 9 edges after the
-       sampling edge for a read and a write, ``cfg_req`` held 1 to 3 edges,
-       the handshake table's third row), ``make bench-fixes-bad``
+     - ``+test=regport``, its capture part (``cfg_rst_n`` 1 to 9 edges after
+       the sampling edge for a read and a write, ``cfg_req`` held 1 to 3
+       edges, the handshake table's third row, a ``cfg_req`` seen only at the
+       first edge after ``cfg_rst_n``), ``make bench-fixes-bad``
      - Passes on the RTL in Verilator and Icarus Verilog at both periods and
        fails on the previous front end (run 94,
        ``runs/16-register-port-and-column-rate.rst``).
@@ -306,8 +307,8 @@ does not meet its target.
      - minor
      - The queue's issue check counts the words that the cycle's beat pops as
        free, so one column gives a word every cycle.
-     - ``+test=column_rate`` (200 slots from one column in each tile row, and
-       400 slots of 1.5 words from two columns, against (slots - 1) + 21
-       cycles), ``make bench-fixes-bad``
+     - ``+test=bubbles``, its rate part (200 slots from one column in each
+       tile row, and 400 slots of 1.5 words from two columns, against
+       (slots - 1) + 21 cycles), ``make bench-fixes-bad``
      - 220 and 420 cycles, as the latency table gives, in both simulators,
        against 269 and 519 on the previous stream output (run 94).

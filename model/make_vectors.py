@@ -624,6 +624,7 @@ def test_regport():
     script.say("regport: done is cleared by writing it")
     script.write(ADDR_STATUS, STATUS_DONE)
     script.check_status()
+    regport_capture(script)
     script.save()
 
 
@@ -743,6 +744,7 @@ def test_bubbles():
     script.load(1, quiet, 0)
     script.mode(MODE_RANDOM_READY | MODE_INPUT_GAPS)
     script.kernel(streaming(), script.random_beats(10), 10)
+    column_rate(script)
     script.save()
 
 
@@ -1318,8 +1320,9 @@ CAPTURE_EDGES = (1, 9)
 AT_200_MHZ = 1 << 8
 
 
-def test_regport_capture():
-    script = Script("regport_capture", 13)
+def regport_capture(script):
+    """The command is taken only from edges that sample cfg_req at 1, and the first edge of cfg_rst_n raises no
+    request."""
     rng = script.random
     script.reset(RESET_BOTH)
     first, last = CAPTURE_EDGES
@@ -1364,7 +1367,6 @@ def test_regport_capture():
     script.op(OP_RESET_EDGE_REQUEST, 0, ADDR_RUN_CYCLES, kept, rng.getrandbits(32))
     script.read(ADDR_RUN_CYCLES)
     script.check_status()
-    script.save()
 
 
 def rate_kernel(script, bank, tiles_by_context, slots):
@@ -1385,8 +1387,8 @@ def rate_kernel(script, bank, tiles_by_context, slots):
     script.op(OP_RATE, slots, slots - 1 + WHOLE_WAY)
 
 
-def test_column_rate():
-    script = Script("column_rate", 14)
+def column_rate(script):
+    """Results of one column, and of one column and a half, at one slot a cycle."""
     script.reset(RESET_BOTH)
     script.mode(0)
     script.say("column_rate: one tile of the bottom row writes a word in every slot, one slot a cycle")
@@ -1395,12 +1397,10 @@ def test_column_rate():
     rate_kernel(script, 1, [(6,)], 200)
     script.say("column_rate: one column writes a word in every slot and another in every second slot, one slot a cycle")
     rate_kernel(script, 0, [(3, 4), (3,)], 400)
-    script.save()
 
 
 TESTS = [test_workload, test_hop, test_feed_latency, test_regport, test_backpressure, test_bubbles, test_multiply,
-         test_window, test_reset_clk, test_reset_cfg, test_hazards, test_start_at_done,
-         test_regport_capture, test_column_rate]
+         test_window, test_reset_clk, test_reset_cfg, test_hazards, test_start_at_done]
 
 
 def main():

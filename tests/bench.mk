@@ -79,14 +79,14 @@ bench-fixes-bad:
 	cp rtl/*.v $(BAD_RATE)/
 	sed -i "s/wire issue = waiting & (!full | (queue_pop\[c\] != 2'd0));/wire issue = waiting \& !full;/" $(BAD_RATE)/cgra_stream_out.v
 	@if cmp -s rtl/cgra_stream_out.v $(BAD_RATE)/cgra_stream_out.v; then echo "FAIL $@: the stream output copy is not altered"; exit 1; fi
-	@OUT=$(BAD_CAPTURE)/run RTL=$(BAD_CAPTURE) bash tests/bench/capture_rate.sh regport_capture > $(BAD_CAPTURE).log; \
+	@OUT=$(BAD_CAPTURE)/run RTL=$(BAD_CAPTURE) bash tests/bench/capture_rate.sh regport > $(BAD_CAPTURE).log; \
 	    status=$$?; cat $(BAD_CAPTURE).log; \
-	    if [ $$status -eq 0 ]; then echo "BAD INPUT NOT CAUGHT: $@, regport_capture passes on the altered register port"; exit 1; \
+	    if [ $$status -eq 0 ]; then echo "BAD INPUT NOT CAUGHT: $@, regport passes on the altered register port"; exit 1; \
 	    elif [ $$status -ne 1 ] || ! grep -q 'so the write left on the pins was performed' $(BAD_CAPTURE).log; then \
-	    echo "FAIL $@: regport_capture did not run to its check on the altered register port"; exit 1; fi
-	@OUT=$(BAD_RATE)/run RTL=$(BAD_RATE) bash tests/bench/capture_rate.sh column_rate > $(BAD_RATE).log; \
+	    echo "FAIL $@: regport did not run to its check on the altered register port"; exit 1; fi
+	@OUT=$(BAD_RATE)/run RTL=$(BAD_RATE) bash tests/bench/capture_rate.sh bubbles > $(BAD_RATE).log; \
 	    status=$$?; cat $(BAD_RATE).log; \
-	    if [ $$status -eq 0 ]; then echo "BAD INPUT NOT CAUGHT: $@, column_rate passes on the altered stream output"; exit 1; \
+	    if [ $$status -eq 0 ]; then echo "BAD INPUT NOT CAUGHT: $@, bubbles passes on the altered stream output"; exit 1; \
 	    elif [ $$status -ne 1 ] || ! grep -q 'the last result beat was taken' $(BAD_RATE).log; then \
-	    echo "FAIL $@: column_rate did not run to its check on the altered stream output"; exit 1; fi
+	    echo "FAIL $@: bubbles did not run to its check on the altered stream output"; exit 1; fi
 	@echo "$@: failed as expected"

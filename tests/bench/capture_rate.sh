@@ -6,7 +6,7 @@ set -u
 out=${OUT:-build/bench-capture-rate}
 rtl_dir=${RTL:-rtl}
 cells=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell
-tests=${*:-regport_capture column_rate}
+tests=${*:-regport bubbles}
 mkdir -p "$out"
 
 # tools and inputs
@@ -59,6 +59,12 @@ bench_lines() {
     grep -v -e '^- ' -e '\$finish called' -e '^WARNING: .*\$readmemh' "$1"
 }
 
+# Keep the lines of the capture and rate parts and the verdict. The rest of bubbles runs with random ready and gaps,
+# which the two simulators draw differently.
+result_lines() {
+    bench_lines "$1" | grep -E '^(cfg_rst_n|cfg_req|RATE|ERROR|BENCH)'
+}
+
 # count the lines of a run that match a pattern
 expect_lines() {
     if [ "$(bench_lines "$1" | grep -c -e "$2")" != "$3" ]; then
@@ -70,15 +76,16 @@ expect_lines() {
 for test in $tests; do
     for tool in verilator icarus; do
         log="$out/${tool}_$test.log"
-        bench_lines "$log" | grep -E '^(cfg_rst_n|cfg_req|RATE|ERROR|BENCH)' | sed "s/^/capture_rate: $tool $test: /"
+        result_lines "$log" | sed "s/^/capture_rate: $tool $test: /"
         if grep -q '^BENCH PASS$' "$log"; then
             case $test in
-                regport_capture)
+                regport)
                     expect_lines "$log" '^cfg_rst_n .* trials' 2
                     expect_lines "$log" '^cfg_req sampled at 1 ' 6
                     expect_lines "$log" '^cfg_req sampled at 0 ' 6
+                    expect_lines "$log" '^cfg_req at 1 only at the first .* not seen, as specified' 1
                     ;;
-                column_rate)
+                bubbles)
                     expect_lines "$log" '^RATE ' 3
                     ;;
             esac
@@ -91,7 +98,7 @@ for test in $tests; do
             exit 2
         fi
     done
-    if ! diff <(bench_lines "$out/verilator_$test.log") <(bench_lines "$out/icarus_$test.log") > "$out/$test.diff"; then
+    if ! diff <(result_lines "$out/verilator_$test.log") <(result_lines "$out/icarus_$test.log") > "$out/$test.diff"; then
         head -20 "$out/$test.diff"
         echo "FAIL capture_rate: Verilator and Icarus Verilog print different lines for $test"
         status=1

@@ -88,9 +88,10 @@ names = [
 ]
 reason = "north outputs that face a passed input of the tile above drive zeros, so that no input there is left undriven"
 
-# Goals on the ECO's changes to release 1.1's tile, bounded from the timing of release 1.1's tile at the
-# grade's period (runs/12-grade-1044.rst, step 1): 75 endpoints under the swap target of +5 ps at SS, with
-# 135 cells on their worst paths, and no hold endpoint under +10 ps at FF behind those cells.
+# Goals on the ECO's changes to the tile, bounded from the timing of the tile at the grade's period
+# (runs/12-grade-1044.rst, step 1, and the same again in runs/16-register-port-and-column-rate.rst): 75
+# endpoints under the swap target of +5 ps at SS, with 135 cells on their worst paths, and no hold endpoint
+# under +10 ps at FF behind those cells.
 # A swap or a size changes each of the 135 cells at most once.
 [[goal]]
 figure = "cells_resized"

@@ -115,13 +115,13 @@ module = "cgra_array_control"
 text = ["default: begin"]
 reason = "state holds one of five codes from reset on, and no input leads to the three unused codes"
 
-# Goals on the ECO's changes to release 1.1's top, bounded from the timing of release 1.1's top at the
-# grade's period with release 1.1's tile views (runs/12-grade-1044.rst, step 1): no endpoint fails at
-# SS or FF, and one endpoint lies under +15 ps at SS, with 16 cells on its worst path. The bounds allow
-# a swap or a size of each of those cells, should the grade's tile views move it.
+# Goals on the ECO's changes to the top, bounded from the timing of the top at the grade's period with the
+# tile's views (make grade-timing GRADE_TIMING=before, runs/16-register-port-and-column-rate.rst): 14 endpoints
+# fail at SS, worst -11.1 ps, none at FF, and 43 lie under +15 ps with 108 cells on their worst paths. The
+# bounds allow a swap or a size of each of those cells.
 [[goal]]
 figure = "cells_resized"
-max = 16
+max = 108
 
 # Hold buffers: none is expected, and ten allow one each for endpoints that the grade's tile views move
 [[goal]]
@@ -136,10 +136,10 @@ max = 0
 # A swapped cell keeps its place; only a sized cell is legalised again.
 [[goal]]
 figure = "cells_moved"
-max = 16
+max = 108
 
 # A swapped cell's nets keep their wires. Each sized or added cell reroutes its own nets and its
-# neighbours' within a micron, 11 nets a cell in release 1.1's ECO: 12 for each of 16 + 10 cells.
+# neighbours' within a micron, 11 nets a cell in release 1.1's ECO: 12 for each of 108 + 10 cells.
 [[goal]]
 figure = "nets_rerouted"
-max = 312
+max = 1416

@@ -74,7 +74,8 @@ $(BUILD)/cgra_top/5_route.odb: $(BUILD)/cgra_top/5_route.inputs
 	SETUP=flow/cgra_top/setup.tcl $(OPENROAD) -no_init -no_splash -exit flow/cgra_top/route.tcl > $(@D)/logs/route.log 2>&1 || (tail -20 $(@D)/logs/route.log; exit 1)
 
 # Repair on the extracted wires
-cgra_top_REPAIR_INPUTS := $(cgra_top_INPUTS) flow/cgra_top/scan_enable.tcl flow/cgra_top/clock_report.tcl flow/cgra_top/clock_branches.tcl
+cgra_top_REPAIR_INPUTS := $(cgra_top_INPUTS) flow/cgra_top/scan_enable.tcl flow/cgra_top/clock_report.tcl flow/cgra_top/clock_branches.tcl \
+    flow/cgra_top/clock_leaves.tcl
 
 # Fill, netlist, DEF and GDS
 # The tile's GDS joins the top's, so it is a prerequisite. It is named, not found by a wildcard: a wildcard

@@ -5,6 +5,7 @@
 source flow/cgra_top/clock_report.tcl
 set branch_stage "extracted"
 source flow/cgra_top/clock_branches.tcl
+source flow/cgra_top/clock_leaves.tcl
 
 # Repair slew, setup and hold
 # Rebuffering needs the global router's trees, which a routed database no longer holds, so setup is

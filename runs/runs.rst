@@ -101,6 +101,11 @@ run    level      stage reached          WNS         TNS       hold      overflo
 91     all        make signoff, clean    +68.86      0         +5.08     0          0      3 h 31 min of ccfecd2; last line OPEN, goals named
 92     bench      both resets in access  --          --        --        --         --     only allowed outcomes, 2 tools, 2 periods
 93     both       release runs, 1.1/1.3  +68.86      0         +5.08     --         0      1.1 PASS both; 1.3 FAIL on power goals alone
+94     bench      capture, rate mends    --          --        --        --         --     fail on old RTL, pass on new; 2 tools
+95     top        CTS, first form        +0.51       0         +5.05     --         --     pop in the issue check; stopped
+96     top        placement, 8-word      +30.51      0         -14.67 i  --         --     +23% top area; stopped
+97     both       sign-off, 1.4 and 1.5  +36.58 x    0         +5.44 x   0          0      grade top FAIL: clock slew 60.3 ps
+98     all        make signoff, 1.4/1.5  +48.21      0         +5.95     0          0      4 PASS after --record; 16 checks
 =====  =========  =====================  ==========  ========  ========  =========  =====  ==============================
 
 ``i`` marks hold with ideal clocks, before the clock tree and hold repair,
@@ -110,5 +115,5 @@ tile-to-tile and feedthrough paths of the flat check.
 Records: run 1 and 4 in ``01-first-synthesis.rst``, run 3 in
 ``02-tile-route-8-contexts.rst``, runs 8 and 9 in ``03-top-placement.rst``, runs 10 to 12 in
 ``04-top-clock-tree.rst``, runs 13 to 16 in ``05-tile-route.rst``, runs 17 to 23 in
-``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 to 41 in ``08-release-pass.rst``, runs 42 to 46 in ``10-drop-closure.rst``, runs 47 to 50 in ``11-release-1-1.rst``, runs 51 to 68 in ``12-grade-1044.rst``, runs 69 to 85 in ``13-power-recovery.rst``, runs 86 to 90 in ``14-bench-resets.rst``, runs 91 and on in ``15-reset-overlap-and-clean-signoff.rst``. An ``f``
+``06-first-full-pass.rst``, runs 24 to 29 in ``07-closure-pass.rst``, runs 30 to 41 in ``08-release-pass.rst``, runs 42 to 46 in ``10-drop-closure.rst``, runs 47 to 50 in ``11-release-1-1.rst``, runs 51 to 68 in ``12-grade-1044.rst``, runs 69 to 85 in ``13-power-recovery.rst``, runs 86 to 90 in ``14-bench-resets.rst``, runs 91 to 93 in ``15-reset-overlap-and-clean-signoff.rst``, runs 94 and on in ``16-register-port-and-column-rate.rst``. An ``f``
 marks the flow's own report of the stage, where sign-off gives no figure.

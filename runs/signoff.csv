@@ -53,44 +53,44 @@ cgra_tile_recovery,setup_slack_ns,0.006437
 cgra_tile_recovery,synth_cells,20050
 cgra_tile_recovery,timed_endpoints,18850
 cgra_tile_recovery,wire_length_um,144129
-cgra_top,bench_cycles,31422
+cgra_top,bench_cycles,31419
 cgra_top,bench_in_beats_per_cycle,1
 cgra_top,bench_ops_per_cycle,32
 cgra_top,bench_out_beats_per_cycle,1
 cgra_top,bench_workload_end_ns,31442.5
 cgra_top,bench_workload_start_ns,29813.7
-cgra_top,cell_area_um2,4393.27
+cgra_top,cell_area_um2,4408.76
 cgra_top,core_area_um2,70416
 cgra_top,die_area_um2,71049.9
 cgra_top,excepted_endpoints,328
 cgra_top,exceptions,12
-cgra_top,hold_slack_ns,0.008547
+cgra_top,hold_slack_ns,0.005952
 cgra_top,max_delays_ns,11.0173
 cgra_top,period_ns,1.01725
-cgra_top,power_mw,143.212
-cgra_top,setup_slack_ns,0.069044
-cgra_top,synth_cells,26496
+cgra_top,power_mw,143.38
+cgra_top,setup_slack_ns,0.048213
+cgra_top,synth_cells,26486
 cgra_top,timed_endpoints,30806
-cgra_top,wire_length_um,292789
-cgra_top_1044,bench_cycles,32294
+cgra_top,wire_length_um,297981
+cgra_top_1044,bench_cycles,32280
 cgra_top_1044,bench_in_beats_per_cycle,1
 cgra_top_1044,bench_ops_per_cycle,32
 cgra_top_1044,bench_out_beats_per_cycle,1
-cgra_top_1044,bench_workload_end_ns,30436.1
-cgra_top_1044,bench_workload_start_ns,28903.3
-cgra_top_1044,cell_area_um2,4394.81
+cgra_top_1044,bench_workload_end_ns,30426.6
+cgra_top_1044,bench_workload_start_ns,28893.8
+cgra_top_1044,cell_area_um2,4408.76
 cgra_top_1044,core_area_um2,70416
 cgra_top_1044,die_area_um2,71049.9
 cgra_top_1044,excepted_endpoints,328
 cgra_top_1044,exceptions,12
-cgra_top_1044,hold_slack_ns,0.005081
+cgra_top_1044,hold_slack_ns,0.005952
 cgra_top_1044,max_delays_ns,10.9574
 cgra_top_1044,period_ns,0.957414
-cgra_top_1044,power_mw,149.753
-cgra_top_1044,setup_slack_ns,0.009023
-cgra_top_1044,synth_cells,26508
+cgra_top_1044,power_mw,149.933
+cgra_top_1044,setup_slack_ns,0.00638
+cgra_top_1044,synth_cells,26486
 cgra_top_1044,timed_endpoints,30806
-cgra_top_1044,wire_length_um,292990
+cgra_top_1044,wire_length_um,297981
 cgra_top_eco,bench_cycles,31422
 cgra_top_eco,bench_in_beats_per_cycle,1
 cgra_top_eco,bench_ops_per_cycle,32
